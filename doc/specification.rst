@@ -1,0 +1,280 @@
+..
+   ===========================================================================
+   specification.rst : OBERLIN-LC3E encoder specification
+   ===========================================================================
+
+###########################
+OBERLIN-LC3E specification
+###########################
+
+1 Design
+========
+
+OBERLIN-LC3E is the LC3 audio encoder of a wireless earbud SoC, built as one
+flat block named ``lc3e`` in IHP SG13G2. It takes two 16-bit PCM channels at
+48 kHz on one AXI4-Stream input, codes each 10 ms frame of each channel into
+one LC3-style frame of 20 to 400 bytes, and returns the coded frames and the
+status packets on an AXI4-Stream output in the link clock domain. Channel 0 is
+the microphone uplink and channel 1 the relay stream to the second bud.
+
+One datapath serves both channels. A channel frame passes through the stages
+below in turn, and the per-channel state lives in per-channel memories. Every
+table (window, twiddles, filters, codebooks and coder tables) is held in SRAM
+and written by configuration packets at boot, so the logic holds no table
+contents. The tables used by the project are computed by the reference model
+(``model/``) from the formulas given in this specification. Integration can
+load other tables of the same layout in their place.
+
+What is seen at the ports is specified in ``interface.rst``. This document
+covers the inside of the block: units, schedule, memories, arithmetic,
+floorplan and clocking. The arithmetic of each stage is exact, and the
+reference model follows it bit for bit.
+
+2 Clocks, resets and modes
+==========================
+
+The block has two clocks and two resets, listed in the following table.
+
+=============  ===============================================  ====================================
+Port           Function                                         Frequency
+=============  ===============================================  ====================================
+clk_core       encoder, stream input, table and frame-buffer    115.2 MHz (8.680 ns), 120 MHz
+               write ports                                      (8.333 ns) after the timing ECO
+clk_link       stream output, frame-buffer read ports           32 MHz (31.25 ns), asynchronous
+core_rst_n     reset of the clk_core domain, active low         sampled on clk_core
+link_rst_n     reset of the clk_link domain, active low         sampled on clk_link
+=============  ===============================================  ====================================
+
+Each reset is sampled by a two-stage synchronizer (``reset_sync``) in its own
+domain, so that both its assertion and its release are synchronous to the
+clock. The core domain then applies its reset in two steps. In the first
+cycle after the synchronized reset asserts, every macro enable is forced off.
+Two cycles later the rest of the domain's state is cleared. A macro therefore
+never sees an address or an enable change inside its hold window while a
+write is under way. The link domain applies its reset in the same way.
+
+Each reset clears its own domain only. A reset must stay asserted for at
+least 250 ns, which is 29 ``clk_core`` cycles and 8 ``clk_link`` cycles. This
+covers the synchronizers, the two-step clear and the flush handshake of
+section 9, whose request crosses to the other domain through a further
+two-stage synchronizer.
+
+Two modes are signed off. In ``func`` both clocks run at their functional
+periods with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run
+at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` at 1. ``test_mode``
+forces every clock gate open and takes each domain's reset straight from its
+port, so that the tester controls it.
+
+3 Units
+=======
+
+Each unit is one module in one file under ``rtl/``. The units are listed in
+the order of the data flow.
+
+==================  ================  ================================================================
+Unit                Module            Function
+==================  ================  ================================================================
+Stream input        stream_in         AXI4-Stream slave, PCM split and write, configuration decode,
+                                      table writes, status packets, back-pressure
+Frame control       frame_ctrl        per-channel stage sequence, lane-array and memory ownership,
+                                      history clear at the table commit, descriptors of frames
+Lane array          lane_array        ``LANES`` multiply-accumulate lanes, section 6
+Bank crossbar       bank_xbar         the four spectrum banks and their owners
+MDCT                mdct              windowing and folding, pre-twiddle, 240-point FFT,
+                                      post-twiddle
+Long-term           ltpf              resampling to 12.8 kHz, high-pass, pitch search and
+postfilter                            refinement, pitch and gain parameters
+Spectral noise      sns               band energies, scale factors, two-stage vector quantization,
+shaping                               interpolation and gain application
+Temporal noise      tns               autocorrelation, Levinson-Durbin recursion, reflection
+shaping                               coefficient quantization, filtering
+Scalar unit         scalar_unit       sequential divider, log2 and inverse square root
+Rate loop           rate_loop         global gain, quantization, bit count, one requantization,
+                                      noise level
+Arithmetic coder    arith_coder       context-adaptive range coder, one symbol a cycle
+Bit packer          bit_packer        forward byte stream, side information from the frame's end,
+                                      residual bits, frame-buffer writes
+Hand-off            frame_handoff     packet descriptors from clk_core to clk_link
+Stream output       stream_out        AXI4-Stream master, packets read from the frame buffers
+==================  ================  ================================================================
+
+The wrappers ``sram_1p`` and ``sram_2p`` hold the SRAM macros,
+``clock_gate`` the clock-gate cell, ``sync_2ff`` the synchronizers and
+``reset_sync`` the reset synchronizers. ``lc3e`` is the top and holds the
+memory multiplexers.
+
+4 Schedule
+==========
+
+A channel frame runs through the stages in the order of the following table.
+MDCT, SNS, TNS and LTPF drive the lane array in turn and never at once. The
+rate loop and the coder have their own datapaths. They start when TNS ends
+and run beside the LTPF, so the longer of the two lines counts. The side
+information is written when both have ended. The next channel frame starts
+when the LTPF has released the lanes and the bit packer has finished.
+
+The budget for one channel frame with four lanes is given below. The figures
+measured by the workload run are in ``runs/``.
+
+=====================================  ===============
+Stage                                  Budget, cycles
+=====================================  ===============
+Windowing and folding                  520
+Pre-twiddle, FFT, post-twiddle         3,000
+SNS                                    1,000
+TNS                                    2,200
+LTPF                                   3,800
+Rate loop, coder, beside the LTPF      (3,800)
+Side information                       100
+Stage changes                          300
+Channel frame                          10,920
+=====================================  ===============
+
+The limit is 12,000 cycles for one channel frame (figure ``frame_cycles``).
+Channel 1 starts when channel 0 ends, so both channels of a frame end about
+22,000 cycles (190 us) after its last PCM word, against a limit of 250 us
+(figure ``frame_latency_ns``).
+
+.. include:: spec/stages.rst
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+Fifteen SRAM macros of the kit are used. The instance names are fixed,
+because the floorplan finds the macros by them.
+
+=====================  ================================  ===========================================
+Instance               Macro                             Contents
+=====================  ================================  ===========================================
+u_pcm_ram0, 1          RM_IHPSG13_1P_512x32_c2_bm_bist   PCM history of one channel, section 5.3
+u_pitch_ram0, 1        RM_IHPSG13_1P_512x16_c2_bm_bist   12.8 kHz history, LTPF scratch
+u_spec_ram0 to 3       RM_IHPSG13_1P_256x48_c2_bm_bist   spectrum banks, section 5.4
+u_win_ram              RM_IHPSG13_1P_512x64_c2_bm_bist   window, twiddles, LTPF filters
+u_ctx_ram              RM_IHPSG13_1P_512x64_c2_bm_bist   context lookup of the coder
+u_freq_ram             RM_IHPSG13_1P_512x64_c2_bm_bist   cumulative frequencies, SNS codebooks
+u_bits_ram             RM_IHPSG13_1P_512x64_c2_bm_bist   bit estimates, quantizer, TNS and SNS tables
+u_qspec_ram            RM_IHPSG13_1P_256x32_c2_bm_bist   quantized spectrum, two values a word
+u_fbuf_ram0, 1         RM_IHPSG13_2P_256x32_c2_bm_bist   frame buffer of one channel, section 9
+=====================  ================================  ===========================================
+
+Each macro stands behind a wrapper that ties the BIST pins off, sets
+``A_DLY`` (and ``B_DLY``) to 1 and holds the registers on both sides of the
+macro. A request (enable, write enable, address, data, mask) presented to a
+wrapper in cycle c is registered at the end of cycle c and reaches the macro
+in cycle c + 1. The read data is captured at the end of cycle c + 2 in a
+register with no logic ahead of it, and is valid at the wrapper's output in
+cycle c + 3 until the next read. The read latency is therefore three cycles
+for every memory. The address and data registers have no reset, and the
+enable registers are cleared synchronously by the first step of the reset.
+
+5.2 Table map
+-------------
+
+The table memories hold 64-bit words. A word holds four signed 16-bit values,
+value 0 in bits 15:0. The following table gives each table's words. The
+layout inside each region is given by the section named.
+
+=============  ============  ==================================================  ==========
+Memory         Words         Table                                               Section
+=============  ============  ==================================================  ==========
+u_win_ram      0 to 481      MDCT window, FFT twiddles, pre- and post-twiddles   spec/mdct
+u_win_ram      482 to 511    LTPF resampling and high-pass filters               spec/ltpf
+u_ctx_ram      0 to 511      context lookup of the spectral coder                spec/coder
+u_freq_ram     0 to 255      cumulative frequencies of the spectral coder        spec/coder
+u_freq_ram     256 to 511    SNS codebooks                                       spec/sns
+u_bits_ram     0 to 447      bit estimates, quantizer gains                      spec/coder
+u_bits_ram     448 to 511    TNS quantizer, SNS gains                            spec/sns, spec/tns
+=============  ============  ==================================================  ==========
+
+A model check holds each table to its region, and fails on a table that does
+not fit.
+
+5.3 PCM history
+---------------
+
+``u_pcm_ram0`` and ``u_pcm_ram1`` each hold 1,024 samples of one channel as a
+circular buffer, two samples a word. Sample s of a channel (counted from the
+table commit) is in word (s / 2) mod 512, in bits 15:0 when s is even and
+31:16 when s is odd. A frame starts at a sample count that is a multiple of
+480, so its first sample is always in bits 15:0. The windowing of frame n
+reads samples 480 n - 480 to 480 n + 479, so the samples of frame n - 1 must
+stay in place until frame n has been windowed and resampled in both channels
+(section 3 of ``interface.rst`` gives the resulting back-pressure).
+
+5.4 Spectrum banks
+------------------
+
+The four banks hold 48-bit words of two signed 24-bit halves, the low half in
+bits 23:0. Each half can be written alone. Between stages the spectrum of a
+channel frame, X[k] for k = 0 to 479, is held in the canonical layout: value
+k is in word w = k / 2 (half k mod 2), and word w is at address w / 4 of bank
+w mod 4. Eight consecutive values can so be read in one cycle. Addresses 0 to
+59 of every bank hold the spectrum, and addresses 64 to 255 are scratch that
+each stage may use while it owns the banks.
+
+6 Lane array
+============
+
+The lane array holds ``LANES`` lanes (4, accepted 2 to 6). Each lane takes one
+command a cycle and runs it through four registered stages. The owner of the
+array (MDCT, SNS, TNS or LTPF, chosen by frame control) drives one command
+bus for each lane. The fields of a command are listed in the following table.
+
+=============  =======  ============================================================
+Field          Bits     Meaning
+=============  =======  ============================================================
+valid          1        the command is run
+pre            2        operand: 0 A, 1 A + B, 2 A - B, 3 B - A, saturated to 24 bits
+acc            2        0: acc = P, 1: acc = acc + P, 2: acc = acc - P, 3: acc = -P
+last           1        the result of this command is returned
+shift          6        right shift of the result, 0 to 47
+tag            12       returned with the result
+a, b           24 each  signed operands
+coef           16       signed coefficient
+=============  =======  ============================================================
+
+The operand O is A, A + B, A - B or B - A, saturated to the range -2^23 to
+2^23 - 1. The product P = O x coef is exact (40 bits). The accumulator is 48
+bits wide and wraps, so every stage keeps its sums in range. A command with
+``last`` set returns, four cycles after it was presented, the result
+``data = sat24((acc + r) >> shift)`` with r = 2^(shift-1) for a shift above 0
+and 0 otherwise. The shift is arithmetic, and sat24 limits to -2^23 to
+2^23 - 1. The raw 48-bit accumulator is returned beside it as ``acc``, with
+the command's tag. The rounding rule is written round(x, s) in the stage
+sections. A lane holds one accumulator, so a chain of commands that ends with
+``last`` may not be interleaved with another chain on the same lane.
+
+Because every result is a sum of exact products rounded once, the order of
+the products in a chain does not change it. The stage sections therefore
+define each result as a sum, and the schedule of the products is free.
+
+7 Unit interfaces
+=================
+
+Every datapath unit has a ``start`` input, pulsed for one cycle by frame
+control, and ``busy`` and ``done`` outputs. ``busy`` is high from the cycle
+after ``start`` through the cycle in which ``done`` is pulsed, and opens the
+unit's clock gate together with ``start``. ``channel`` selects the channel
+frame. A memory request port has the signals ``en``, ``we``, ``addr``,
+``wdata`` (and ``wmask`` for the banks) and returns ``rdata`` three cycles
+after the request (section 5.1). A unit drives its requests and commands to 0
+when it does not own the resource.
+
+The values that a stage passes to a later stage other than through memory are
+held in registers of the producing unit until the next channel frame of the
+same channel starts that stage again. They are listed in the stage sections.
+
+.. include:: spec/scalar_unit.rst
+
+8 Floorplan, power and clocks
+=============================
+
+.. include:: spec/physical.rst
+
+9 Hand-off and frame buffers
+============================
+
+.. include:: spec/handoff.rst
