@@ -53,7 +53,7 @@ tns_active         2       bit 1 filter 0, bit 0 filter 1
 pitch_present      1       always 1
 sns_vq             16      stage-1 indices (5 + 5 bits), stage-2 index (6 bits)
 ltpf_active        1       1 when the pitch correlation reaches the threshold
-pitch_index        9       pitch lag index, also when ltpf_active is 0
+pitch_index        9       refined 12.8 kHz lag, also when ltpf_active is 0
 noise_level        3       noise-filling level
 tns_coef           0-80    for each active filter, 8 indices of 5 bits
 =================  ======  ====================================================
@@ -61,7 +61,7 @@ tns_coef           0-80    for each active filter, 8 indices of 5 bits
 The LTPF field (``pitch_present``, ``ltpf_active``, ``pitch_index``) has a
 fixed length of 11 bits. ``pitch_present`` is always 1, and when the
 normalized correlation stays below the threshold, ``ltpf_active`` is 0 and
-``pitch_index`` carries the best open-loop lag. This costs 10 bits in
+``pitch_index`` still carries the refined lag (section 4.6). This costs 10 bits in
 frames without a pitch and keeps every bit that the coder writes backward in
 place, because the LTPF ends after the coder has begun.
 
