@@ -25,7 +25,8 @@ contents. The tables used by the project are computed by the reference model
 (``model/``) from the formulas given in this specification. Integration can
 load other tables of the same layout in their place.
 
-What is seen at the ports is specified in ``interface.rst``. This document
+What is seen at the ports is specified in the OBERLIN-LC3E interface
+document. This document
 covers the inside of the block: units, schedule, memories, arithmetic,
 floorplan and clocking. The arithmetic of each stage is exact, and the
 reference model follows it bit for bit.
@@ -202,7 +203,7 @@ table commit) is in word (s / 2) mod 512, in bits 15:0 when s is even and
 480, so its first sample is always in bits 15:0. The windowing of frame n
 reads samples 480 n - 480 to 480 n + 479, so the samples of frame n - 1 must
 stay in place until frame n has been windowed and resampled in both channels
-(section 3 of ``interface.rst`` gives the resulting back-pressure).
+(the OBERLIN-LC3E interface, section 4.7, gives the resulting back-pressure).
 
 5.4 Spectrum banks
 ------------------
