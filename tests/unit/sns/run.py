@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run.py : SNS unit test against the reference model
+# ============================================================================
+
+import argparse
+import math
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import sns  # noqa: E402
+from memories import Memories  # noqa: E402
+
+BUILD = os.environ.get("SNS_BUILD", "/var/cache/lc3e-build/shaping/sns")
+CYCLE_LIMIT = 1000
+FULL = (1 << 23) - 1
+
+
+# ============================================================================
+# Stimulus
+# ============================================================================
+
+def spectra():
+    noise = random.Random(11)
+    cases = []
+    # falling envelope with noise
+    cases.append([int(2 ** (20 - k / 40) * math.sin(0.7 * k + noise.random()) * noise.random())
+                  for k in range(480)])
+    # silence
+    cases.append([0] * 480)
+    # full scale, both signs
+    cases.append([FULL if (k // 3) % 2 else -FULL - 1 for k in range(480)])
+    # tone over a low floor
+    cases.append([(3000000 if k in (40, 41) else 0) + noise.randint(-40, 40) for k in range(480)])
+    # white noise, large
+    cases.append([noise.randint(-FULL - 1, FULL) for _ in range(480)])
+    # small values only
+    cases.append([noise.randint(-300, 300) for _ in range(480)])
+    # rising envelope
+    cases.append([int(2 ** (6 + k / 30) * math.cos(1.3 * k)) for k in range(480)])
+    # random band levels
+    levels = [noise.randint(0, 22) for _ in range(64)]
+    cases.append([noise.randint(-(1 << levels[sns.group_band(k >> 2)]), 1 << levels[sns.group_band(k >> 2)])
+                  for k in range(480)])
+    return cases
+
+
+def random_spectra(count, seed):
+    noise = random.Random(seed)
+    cases = []
+    for number in range(count):
+        if number % 2:
+            # random level for each band, spread over up to 20 octaves
+            spread = noise.randint(2, 20)
+            base = noise.randint(0, 22 - spread)
+            levels = [base + noise.randint(0, spread) for _ in range(64)]
+            cases.append([noise.randint(-(1 << levels[sns.group_band(k >> 2)]), 1 << levels[sns.group_band(k >> 2)])
+                          for k in range(480)])
+            continue
+        pole = noise.uniform(-0.98, 0.98)
+        scale = 2.0 ** noise.uniform(0, 23)
+        tilt = noise.uniform(-0.05, 0.05)
+        value = 0.0
+        spectrum = []
+        for k in range(480):
+            value = pole * value + noise.gauss(0.0, 1.0)
+            spectrum.append(int(max(-FULL - 1, min(FULL, scale * value * 2.0 ** (tilt * (k - 240) / 8)))))
+        cases.append(spectrum)
+    return cases
+
+
+def words(mem):
+    result = []
+    for word in range(240):
+        result.append(mem.read("spec%d" % (word % 4), word // 4))
+    return result
+
+
+def prepare(directory, cases):
+    mem = Memories()
+    sns.tables(mem)
+    with open(os.path.join(directory, "freq.hex"), "w") as handle:
+        for address in range(512):
+            handle.write("%016x\n" % mem.words["freq"][address])
+    with open(os.path.join(directory, "bits.hex"), "w") as handle:
+        for address in range(512):
+            handle.write("%016x\n" % mem.words["bits"][address])
+    expected = []
+    with open(os.path.join(directory, "spec.hex"), "w") as handle:
+        for spectrum in cases:
+            for k, value in enumerate(spectrum):
+                mem.spectrum_set(k, max(-FULL - 1, min(FULL, value)))
+            for word in words(mem):
+                handle.write("%012x\n" % word)
+            ctx = {}
+            sns.run(mem, 0, ctx)
+            expected.append((ctx["sns_vq"], words(mem)))
+    return expected
+
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+def build(directory, lanes, count):
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    sources = [
+        os.path.join(kit, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+        os.path.join(kit, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
+        os.path.join(kit, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
+        os.path.join(kit, "RM_IHPSG13_1P_512x16_c2_bm_bist.v"),
+        os.path.join(kit, "RM_IHPSG13_1P_256x48_c2_bm_bist.v"),
+        os.path.join(kit, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
+        os.path.join(ROOT, "rtl", "sram_1p.sv"),
+        os.path.join(ROOT, "rtl", "lane_array.sv"),
+        os.path.join(ROOT, "rtl", "scalar_unit.sv"),
+        os.path.join(ROOT, "rtl", "sns.sv"),
+        os.path.join(ROOT, "tests", "unit", "sns", "tb_sns.sv"),
+    ]
+    command = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
+               "+define+FUNCTIONAL", "+define+TB_LANES=%d" % lanes, "+define+TB_CASES=%d" % count,
+               "--x-assign", "unique", "--x-initial", "unique",
+               "--top-module", "tb_sns", "-Mdir", os.path.join(directory, "obj")] + sources
+    subprocess.run(command, check=True, cwd=directory, stdout=subprocess.DEVNULL)
+
+
+def simulate(directory, seed):
+    output = os.path.join(directory, "sim.txt")
+    if os.path.exists(output):
+        os.remove(output)
+    subprocess.run([os.path.join(directory, "obj", "Vtb_sns"), "+verilator+rand+reset+2",
+                    "+verilator+seed+%d" % seed], check=True, cwd=directory,
+                   stdout=subprocess.DEVNULL)
+    results = {}
+    banks = {}
+    status = {}
+    with open(output) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "RESULT":
+                results[int(fields[1])] = (int(fields[2]), int(fields[3], 16))
+            elif fields[0] == "WORD":
+                banks.setdefault(int(fields[1]), {})[int(fields[2])] = int(fields[3], 16)
+            else:
+                status[fields[0]] = int(fields[1]) if len(fields) > 1 else 1
+    return results, banks, status
+
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--random", type=int, default=24, help="random spectra after the fixed ones")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--bad", action="store_true", help="corrupt one expected word and one index")
+    args = parser.parse_args()
+
+    directory = os.path.join(BUILD, "lanes%d" % args.lanes)
+    os.makedirs(directory, exist_ok=True)
+    cases = spectra() + random_spectra(args.random, args.seed)
+    expected = prepare(directory, cases)
+    build(directory, args.lanes, len(cases))
+    results, banks, status = simulate(directory, args.seed)
+
+    if args.bad:
+        vq, image = expected[0]
+        image[17] ^= 1 << 30
+        expected[0] = (vq ^ 1, image)
+
+    errors = []
+    if "END" not in status:
+        errors.append("simulation ended early")
+    if status.get("IDLE_REQUESTS") != 0:
+        errors.append("requests while idle: %s" % status.get("IDLE_REQUESTS"))
+    if status.get("HANDSHAKE_ERRORS") != 0:
+        errors.append("busy and done out of order: %s" % status.get("HANDSHAKE_ERRORS"))
+    worst = 0
+    for index, (vq, image) in enumerate(expected):
+        if index not in results:
+            errors.append("case %d: no result" % index)
+            continue
+        cycles, got_vq = results[index]
+        worst = max(worst, cycles)
+        print("case %d: sns_vq %04x (model %04x), cycles %d" % (index, got_vq, vq, cycles))
+        if got_vq != vq:
+            errors.append("case %d: sns_vq %04x, model %04x" % (index, got_vq, vq))
+        dump = banks.get(index, {})
+        for word in range(240):
+            if dump.get(word) != image[word]:
+                shown = "missing" if word not in dump else "%012x" % dump[word]
+                errors.append("case %d: word %d got %s, model %012x" % (index, word, shown, image[word]))
+    print("SNS cycles, start to done, worst of %d cases at LANES=%d: %d" % (len(expected), args.lanes, worst))
+    if args.lanes == 4 and worst > CYCLE_LIMIT:
+        errors.append("cycle count %d over %d" % (worst, CYCLE_LIMIT))
+    for error in errors[:20]:
+        print("ERROR", error)
+    if errors:
+        print("FAIL (%d errors)" % len(errors))
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

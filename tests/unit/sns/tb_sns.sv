@@ -1,0 +1,270 @@
+// ============================================================================
+// tb_sns.sv : SNS unit with lanes, scalar unit and memories
+// ============================================================================
+
+module tb_sns;
+
+    localparam int LANES = `TB_LANES;
+    localparam int CASES = `TB_CASES;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic start;
+    logic channel;
+    logic busy;
+    logic done;
+
+    always #5 clk = ~clk;
+
+    logic [3:0]          bank_en;
+    logic [3:0]          bank_we;
+    logic [31:0]         bank_addr;
+    logic [191:0]        bank_wdata;
+    logic [7:0]          bank_wmask;
+    logic [191:0]        bank_rdata;
+    logic                freq_en;
+    logic [8:0]          freq_addr;
+    logic [63:0]         freq_rdata;
+    logic                bits_en;
+    logic [8:0]          bits_addr;
+    logic [63:0]         bits_rdata;
+    logic [LANES-1:0]    lane_valid;
+    logic [2*LANES-1:0]  lane_pre;
+    logic [2*LANES-1:0]  lane_acc;
+    logic [LANES-1:0]    lane_last;
+    logic [6*LANES-1:0]  lane_shift;
+    logic [12*LANES-1:0] lane_tag;
+    logic [24*LANES-1:0] lane_a;
+    logic [24*LANES-1:0] lane_b;
+    logic [16*LANES-1:0] lane_coef;
+    logic                lane_busy;
+    logic [LANES-1:0]    res_valid;
+    logic [12*LANES-1:0] res_tag;
+    logic [24*LANES-1:0] res_data;
+    logic [48*LANES-1:0] res_acc;
+    logic                sc_start;
+    logic [1:0]          sc_op;
+    logic [47:0]         sc_x;
+    logic [47:0]         sc_y;
+    logic                sc_busy;
+    logic                sc_done;
+    logic [31:0]         sc_result;
+    logic [15:0]         sns_vq;
+
+    // testbench access to the memories
+    logic                tb_bank_en;
+    logic                tb_bank_we;
+    logic [7:0]          tb_bank_addr;
+    logic [47:0]         tb_bank_wdata;
+    logic [3:0]          tb_bank_sel;
+    logic                tb_table_en;
+    logic [8:0]          tb_table_addr;
+    logic [63:0]         tb_freq_wdata;
+    logic [63:0]         tb_bits_wdata;
+
+    sns #(.LANES(LANES)) dut (
+        .clk(clk),
+        .rst_n(rst_n),
+        .start(start),
+        .channel(channel),
+        .busy(busy),
+        .done(done),
+        .bank_en(bank_en),
+        .bank_we(bank_we),
+        .bank_addr(bank_addr),
+        .bank_wdata(bank_wdata),
+        .bank_wmask(bank_wmask),
+        .bank_rdata(bank_rdata),
+        .freq_en(freq_en),
+        .freq_addr(freq_addr),
+        .freq_rdata(freq_rdata),
+        .bits_en(bits_en),
+        .bits_addr(bits_addr),
+        .bits_rdata(bits_rdata),
+        .lane_valid(lane_valid),
+        .lane_pre(lane_pre),
+        .lane_acc(lane_acc),
+        .lane_last(lane_last),
+        .lane_shift(lane_shift),
+        .lane_tag(lane_tag),
+        .lane_a(lane_a),
+        .lane_b(lane_b),
+        .lane_coef(lane_coef),
+        .res_valid(res_valid),
+        .res_tag(res_tag),
+        .res_data(res_data),
+        .res_acc(res_acc),
+        .sc_start(sc_start),
+        .sc_op(sc_op),
+        .sc_x(sc_x),
+        .sc_y(sc_y),
+        .sc_done(sc_done),
+        .sc_result(sc_result),
+        .sns_vq(sns_vq)
+    );
+
+    lane_array #(.LANES(LANES)) u_lane_array (
+        .clk(clk),
+        .rst_n(rst_n),
+        .lane_valid(lane_valid),
+        .lane_pre(lane_pre),
+        .lane_acc(lane_acc),
+        .lane_last(lane_last),
+        .lane_shift(lane_shift),
+        .lane_tag(lane_tag),
+        .lane_a(lane_a),
+        .lane_b(lane_b),
+        .lane_coef(lane_coef),
+        .busy(lane_busy),
+        .res_valid(res_valid),
+        .res_tag(res_tag),
+        .res_data(res_data),
+        .res_acc(res_acc)
+    );
+
+    scalar_unit u_scalar_unit (
+        .clk(clk),
+        .rst_n(rst_n),
+        .sc_start(sc_start),
+        .sc_op(sc_op & {2{sc_start}}),
+        .sc_x(sc_x & {48{sc_start}}),
+        .sc_y(sc_y & {48{sc_start}}),
+        .busy(sc_busy),
+        .sc_done(sc_done),
+        .sc_result(sc_result)
+    );
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+        logic tb_hit;
+        assign tb_hit = tb_bank_en & tb_bank_sel[bank];
+        sram_1p #(.WORDS(256), .BITS(48), .MASKS(2)) u_spec_ram (
+            .clk(clk), .mem_clear(~rst_n),
+            .en(bank_en[bank] | tb_hit), .we((bank_en[bank] & bank_we[bank]) | (tb_hit & tb_bank_we)),
+            .addr(tb_hit ? tb_bank_addr : bank_addr[bank*8 +: 8]),
+            .wdata(tb_hit ? tb_bank_wdata : bank_wdata[bank*48 +: 48]),
+            .wmask(tb_hit ? 2'b11 : bank_wmask[bank*2 +: 2]),
+            .rdata(bank_rdata[bank*48 +: 48])
+        );
+    end
+
+    sram_1p #(.WORDS(512), .BITS(64)) u_freq_ram (
+        .clk(clk), .mem_clear(~rst_n),
+        .en(freq_en | tb_table_en), .we(tb_table_en),
+        .addr(tb_table_en ? tb_table_addr : freq_addr), .wdata(tb_freq_wdata),
+        .wmask(1'b1), .rdata(freq_rdata)
+    );
+    sram_1p #(.WORDS(512), .BITS(64)) u_bits_ram (
+        .clk(clk), .mem_clear(~rst_n),
+        .en(bits_en | tb_table_en), .we(tb_table_en),
+        .addr(tb_table_en ? tb_table_addr : bits_addr), .wdata(tb_bits_wdata),
+        .wmask(1'b1), .rdata(bits_rdata)
+    );
+
+    // ownership and handshake checks
+    int idle_requests = 0;
+    int handshake_errors = 0;
+    logic start_seen;
+
+    always @(posedge clk) begin
+        if (rst_n && !busy && !start) begin
+            if ((|bank_en) || freq_en || bits_en || (|lane_valid) || sc_start) begin
+                idle_requests++;
+            end
+        end
+        if (rst_n) begin
+            if (start_seen && !busy) begin
+                handshake_errors++;
+            end
+            if (done && !busy) begin
+                handshake_errors++;
+            end
+        end
+        start_seen <= start;
+    end
+
+    logic [63:0] freq_image [512];
+    logic [63:0] bits_image [512];
+    logic [47:0] spec_image [CASES * 240];
+    int out;
+
+    task automatic bank_access(input int word, input logic write, input logic [47:0] data);
+        @(negedge clk);
+        tb_bank_en = 1'b1;
+        tb_bank_we = write;
+        tb_bank_sel = 4'b0001 << (word % 4);
+        tb_bank_addr = 8'(word / 4);
+        tb_bank_wdata = data;
+    endtask
+
+    initial begin
+        int cycles;
+        $readmemh("freq.hex", freq_image);
+        $readmemh("bits.hex", bits_image);
+        $readmemh("spec.hex", spec_image);
+        out = $fopen("sim.txt", "w");
+        start = 1'b0;
+        channel = 1'b0;
+        tb_bank_en = 1'b0;
+        tb_bank_we = 1'b0;
+        tb_bank_sel = '0;
+        tb_bank_addr = '0;
+        tb_bank_wdata = '0;
+        tb_table_en = 1'b0;
+        tb_table_addr = '0;
+        tb_freq_wdata = '0;
+        tb_bits_wdata = '0;
+        repeat (5) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (5) @(negedge clk);
+
+        for (int address = 0; address < 512; address++) begin
+            @(negedge clk);
+            tb_table_en = 1'b1;
+            tb_table_addr = 9'(address);
+            tb_freq_wdata = freq_image[address];
+            tb_bits_wdata = bits_image[address];
+        end
+        @(negedge clk);
+        tb_table_en = 1'b0;
+
+        for (int index = 0; index < CASES; index++) begin
+            for (int word = 0; word < 240; word++) begin
+                bank_access(word, 1'b1, spec_image[240 * index + word]);
+            end
+            @(negedge clk);
+            tb_bank_en = 1'b0;
+            repeat (4) @(negedge clk);
+            start = 1'b1;
+            channel = index[0];
+            @(negedge clk);
+            start = 1'b0;
+            cycles = 1;
+            while (!done && cycles < 20000) begin
+                @(negedge clk);
+                cycles++;
+            end
+            $fwrite(out, "RESULT %0d %0d %04x\n", index, cycles, sns_vq);
+            @(negedge clk);
+            for (int word = 0; word < 240 + 3; word++) begin
+                if (word < 240) begin
+                    bank_access(word, 1'b0, '0);
+                end else begin
+                    @(negedge clk);
+                    tb_bank_en = 1'b0;
+                end
+                if (word >= 3) begin
+                    $fwrite(out, "WORD %0d %0d %012x\n", index, word - 3,
+                            bank_rdata[((word - 3) % 4) * 48 +: 48]);
+                end
+            end
+            @(negedge clk);
+            tb_bank_en = 1'b0;
+        end
+        $fwrite(out, "IDLE_REQUESTS %0d\n", idle_requests);
+        $fwrite(out, "HANDSHAKE_ERRORS %0d\n", handshake_errors);
+        $fwrite(out, "END\n");
+        $fclose(out);
+        $finish;
+    end
+
+endmodule
