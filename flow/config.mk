@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk : layout flow settings for lc3e on ihp-sg13g2
+# ============================================================================
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ============================================================================
+# Design and inputs
+# ============================================================================
+
+export DESIGN_NAME     = lc3e
+export DESIGN_NICKNAME = lc3e
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME      ?= $(REPO_DIR)/build/flow
+export NUM_CORES      ?= 4
+
+# The netlist comes from synthesis outside the flow.
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/lc3e.synth.v
+export SDC_FILE            ?= $(FLOW_DIR)/constraints/lc3e.sdc
+
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_512x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Timing is repaired at the slow corner and held at the fast one.
+export CORNERS            = slow fast
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.35
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core of 6,330 sites by 536 rows (3,038.40 x 2,026.08 um, 1.50:1), sized
+# from the first synthesis, inside a margin of 42 sites and 6 rows (20.16
+# and 22.68 um) for the power ring.
+export DIE_AREA  = 0 0 3078.72 2071.44
+export CORE_AREA = 20.16 22.68 3058.56 2048.76
+
+export MAKE_TRACKS   = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export IO_CONSTRAINTS      = $(FLOW_DIR)/io_pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# The macro script places every macro and its keep-outs. The macro placer
+# that runs after it finds them fixed and moves nothing.
+export MACRO_PLACE_HALO = 0 0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY = 0.60
+
+# Scan on this kit has only been run with timing-driven placement off. The
+# repairs after placement take the timing paths.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_PINS_ARGS               = -min_distance 4 -min_distance_in_tracks
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Liberty allows a fanout of 8, on clock nets too, so leaf clusters hold 8
+# sinks at most. The SRAM clock pins are sinks of the register tree, and
+# skew is bounded so that the tree builder does not trade it for slack.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_ARGS             = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                              -max_skew 0.2

@@ -1,0 +1,9 @@
+# ============================================================================
+# export_def.tcl : DEF copy of a stage database
+# ============================================================================
+
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+if {[info exists ::env(STAGE_VERILOG)]} {
+  write_verilog $::env(STAGE_VERILOG)
+}

@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stage.py : runs flow steps whose inputs changed in content
+# ============================================================================
+
+import argparse
+import hashlib
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+import yaml
+
+# step: (stage, inputs, outputs)
+STEPS = {
+    "1_synth": ("synth", ["1_2_yosys.v", "1_2_yosys.sdc"], ["1_synth.odb", "1_synth.sdc"]),
+    "2_1_floorplan": ("floorplan", ["1_synth.odb", "1_synth.sdc"],
+                      ["2_1_floorplan.odb", "2_1_floorplan.sdc"]),
+    "2_2_floorplan_macro": ("floorplan", ["2_1_floorplan.odb", "2_1_floorplan.sdc"],
+                            ["2_2_floorplan_macro.odb"]),
+    "2_3_floorplan_tapcell": ("floorplan", ["2_2_floorplan_macro.odb"],
+                              ["2_3_floorplan_tapcell.odb"]),
+    "2_4_floorplan_pdn": ("floorplan", ["2_3_floorplan_tapcell.odb"],
+                          ["2_4_floorplan_pdn.odb"]),
+    "2_floorplan": ("copy", ["2_4_floorplan_pdn.odb"], ["2_floorplan.odb"]),
+    "2_floorplan.sdc": ("copy", ["2_1_floorplan.sdc"], ["2_floorplan.sdc"]),
+    "3_1_place_gp_skip_io": ("place", ["2_floorplan.odb", "2_floorplan.sdc"],
+                             ["3_1_place_gp_skip_io.odb"]),
+    "3_2_place_iop": ("place", ["3_1_place_gp_skip_io.odb"], ["3_2_place_iop.odb"]),
+    "3_3_place_gp": ("place", ["3_2_place_iop.odb", "2_floorplan.sdc"], ["3_3_place_gp.odb"]),
+    "3_4_place_resized": ("place", ["3_3_place_gp.odb", "2_floorplan.sdc"],
+                          ["3_4_place_resized.odb"]),
+    "3_5_place_dp": ("place", ["3_4_place_resized.odb", "2_floorplan.sdc"], ["3_5_place_dp.odb"]),
+    "3_place": ("copy", ["3_5_place_dp.odb"], ["3_place.odb"]),
+    "3_place.sdc": ("copy", ["2_floorplan.sdc"], ["3_place.sdc"]),
+    "4_1_cts": ("cts", ["3_place.odb", "3_place.sdc"], ["4_1_cts.odb", "4_cts.sdc"]),
+    "4_cts": ("copy", ["4_1_cts.odb"], ["4_cts.odb"]),
+    "5_1_grt": ("grt", ["4_cts.odb", "4_cts.sdc"], ["5_1_grt.odb"]),
+}
+
+# Settings that name places or tools, not content.
+IGNORED = re.compile(r"^(PNR_.*|RESULTS_.*|DESIGN_CONFIG|SDC_FILE_CLOCK_PERIOD|WORK_HOME|RESULTS_DIR|LOG_DIR|REPORTS_DIR|OBJECTS_DIR|FLOW_HOME|"
+                     r"SCRIPTS_DIR|UTILS_DIR|PLATFORM_HOME|DESIGN_HOME|NUM_CORES|"
+                     r"OPENROAD_.*|YOSYS_.*|KLAYOUT_CMD|TIME_CMD|PYTHON_EXE|.*_EXE)$")
+
+
+def file_digest(path, cache={}):
+    if path not in cache:
+        sha = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                sha.update(block)
+        cache[path] = sha.hexdigest()
+    return cache[path]
+
+
+def read_settings(vars_file):
+    settings = {}
+    with open(vars_file) as handle:
+        for line in handle:
+            match = re.match(r"export (\w+)=(.*)$", line.strip())
+            if not match:
+                continue
+            words = shlex.split(match.group(2)) if match.group(2) else [""]
+            settings[match.group(1)] = " ".join(words)
+    if not settings:
+        sys.exit(f"stage: no settings in {vars_file}")
+    return settings
+
+
+def stage_settings(settings, stage, variables):
+    chosen = {}
+    for name, value in settings.items():
+        if IGNORED.match(name):
+            continue
+        stages = (variables.get(name) or {}).get("stages")
+        if stages and stage not in stages and "All stages" not in stages:
+            continue
+        chosen[name] = value
+    return chosen
+
+
+def step_inputs(step, results, settings, variables):
+    stage, inputs, _ = STEPS[step]
+    lines = []
+    for name in inputs:
+        path = os.path.join(results, name)
+        if not os.path.isfile(path):
+            sys.exit(f"stage: {step} needs {path}, which is missing")
+        lines.append(f"input {name} {file_digest(path)}")
+    if stage != "copy":
+        for name, value in sorted(stage_settings(settings, stage, variables).items()):
+            lines.append(f"set {name}={value}")
+            for word in value.split():
+                if os.path.isfile(word):
+                    lines.append(f"file {word} {file_digest(word)}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Runs the flow steps whose inputs changed.")
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--vars", required=True, help="vars.sh written by the flow")
+    parser.add_argument("--variables", required=True, help="the flow's variables.yaml")
+    parser.add_argument("--run", required=True, help="command that runs one step, {step} replaced")
+    parser.add_argument("steps", nargs="+")
+    args = parser.parse_args()
+
+    settings = read_settings(args.vars)
+    with open(args.variables) as handle:
+        variables = yaml.safe_load(handle)
+
+    for step in args.steps:
+        if step not in STEPS:
+            sys.exit(f"stage: unknown step {step}")
+        lines = step_inputs(step, args.results, settings, variables)
+        stamp = os.path.join(args.results, f"{step}.inputs")
+        outputs = [os.path.join(args.results, name) for name in STEPS[step][2]]
+        previous = open(stamp).read().splitlines() if os.path.isfile(stamp) else []
+        if previous == lines and all(os.path.isfile(path) for path in outputs):
+            print(f"stage: {step} unchanged")
+            continue
+
+        changed = sorted({line.split("=")[0].split()[1] for line in set(lines) ^ set(previous)})
+        reason = f"changed: {', '.join(changed)[:300]}" if previous else "first run"
+        print(f"stage: {step} runs ({reason})", flush=True)
+        if os.path.isfile(stamp):
+            os.remove(stamp)
+        result = subprocess.run(args.run.format(step=step), shell=True)
+        missing = [path for path in outputs if not os.path.isfile(path)]
+        if result.returncode != 0 or missing:
+            sys.exit(f"stage: {step} failed (exit {result.returncode}, missing {missing})")
+        with open(stamp, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
