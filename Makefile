@@ -1,0 +1,96 @@
+# ============================================================================
+# Makefile : lc3e synthesis, layout, checks and sign-off
+# ============================================================================
+
+SHELL := /bin/bash
+
+BUILD       ?= build
+LANES       ?= 4
+CORE_PERIOD ?= 8.680
+PDK_ROOT    ?= /opt/pdk
+export PDK_ROOT CORE_PERIOD
+
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := flow/constraints/lc3e.sdc
+SIGNOFF     := signoff/lc3e.toml
+
+# The layout flow's results after global placement, with scan stitched, and
+# the layout include's check of the floorplan and scan targets.
+PLACED_DIR          ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/base
+PLACED_ODB          ?= $(PLACED_DIR)/3_3_place_gp.odb
+PLACED_DEF          ?= $(PLACED_DIR)/3_3_place_gp.def
+PLACED_NETLIST      ?= $(PLACED_DIR)/3_3_place_gp.v
+LAYOUT_LOGS         ?= $(wildcard $(BUILD)/flow/logs/ihp-sg13g2/lc3e/base/[23]_*.log)
+LAYOUT_CHECK_TARGET ?= check-targets
+
+.PHONY: all synth eq place place-check test signoff clean FORCE
+all: synth
+
+include tools/synth.mk
+include tools/eq.mk
+include tools/place_check.mk
+include tools/pnr.mk
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+synth: $(SYNTH_NETLIST)
+
+eq: eq-run
+
+# The layout include's place target starts from the synthesized netlist.
+pnr-inputs: $(SYNTH_NETLIST)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Each step runs even when an earlier one failed, where it can, and the last
+# line counts them.
+TEST_STEPS := bench place place-check eq early layout-check macro-registers
+
+.PHONY: test-bench test-place test-place-check test-eq test-early test-layout-check \
+        test-macro-registers
+test-bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+test-place:
+	$(MAKE) place
+
+test-place-check:
+	$(MAKE) place-check
+
+test-eq:
+	$(MAKE) eq NETLIST=$(PLACED_NETLIST)
+
+test-early:
+	@test -f '$(PLACED_DEF)' || { echo "early: no placed DEF '$(PLACED_DEF)'"; exit 1; }
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+
+test-layout-check:
+	$(MAKE) $(LAYOUT_CHECK_TARGET)
+
+# registers in front of the macros have no asynchronous reset
+test-macro-registers: $(SYNTH_NETLIST)
+	python3 checks/macro_registers.py $(SYNTH_NETLIST)
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory test-$$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff:
+	signoff run $(SIGNOFF)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/place_check $(BUILD)/flow $(BUILD)/signoff
