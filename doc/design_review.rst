@@ -1,0 +1,88 @@
+..
+   ===========================================================================
+   design_review.rst : review findings and their coverage
+   ===========================================================================
+
+######################
+Design review findings
+######################
+
+1 Findings
+==========
+
+The implementation plan was reviewed before design work by readers who had
+only the requirements and the plan, and who reported only faults that they
+could show with a failing case. A second reading of the plan and the
+requirements added R15 to R19. The plan and the specification were changed
+as the table states. Each row names the testbench run (``+test=NAME``), the
+check or the flow run that covers it.
+
+The findings are listed in the following table.
+
+=====  ==========================================  ========  ==============================================  ==============================
+ID     Failing case                                Severity  Fix                                             Covered by
+=====  ==========================================  ========  ==============================================  ==============================
+R1     A frame without a pitch had its backward    serious   The LTPF field has a fixed length of 11 bits.   ``signal`` (noise, silence,
+       bits read 10 places off, because the coder            ``pitch_present`` is always 1, and the pitch    pitched tone), every frame
+       wrote them assuming the 11-bit LTPF field             index carries the refined lag when              compared with the model; the
+       and the packer wrote a 1-bit field.                   ``ltpf_active`` is 0.                           model parses every frame with
+                                                                                                             its frame reader
+R2     The pitch search read both operands from    serious   The current frame is staged in the free words   ``workload``, stage count of
+       one single-port memory, so four lanes got             of the other channel's pitch memory, so each    the LTPF from the statistics
+       two products a cycle and the channel frame            cycle reads one operand from each memory.       packet, and ``frame_cycles``
+       took over 12,500 cycles.
+R3     The 12.8 kHz and 6.4 kHz histories needed   serious   Only the 12.8 kHz history is kept, and the      ``signal`` (tone at the longest
+       562 words of a 512-word memory.                       6.4 kHz signal is rebuilt each frame.           lag, frames in sequence)
+R4     The FFT's butterfly sums were not counted   serious   Each lane has an operand add or subtract        ``workload``, MDCT stage count
+       as lane work, which took the FFT line to              stage, and adds or subtracts in its
+       2,400 cycles or more.                                 accumulator.
+R5     The rate loop and coder at 400 bytes with   moderate  The budget counts the longer of the LTPF and    ``budget`` (400 bytes with a
+       one requantization take about 4,300                   the rate loop with the coder.                   forced requantization), rate
+       cycles, not 2,500.                                                                                    loop and coder stage count
+R6     ``u_freq_ram`` was given 542 words.         moderate  TNS tables go to ``u_bits_ram`` and the LTPF    model region check in
+                                                             filters to ``u_win_ram``.                       ``make model-check``, seen
+                                                                                                             failing on an oversized table
+R7     The first frames after boot read PCM and    moderate  The table commit clears both PCM and both       four-state simulation of boot
+       pitch history that was never written.                 pitch memories and the per-channel state.       and the first frames; gate-level
+                                                                                                             runs from random starts
+R8     Two 128-word slots filled the frame         moderate  Slots of 100 words at 0 and 100, status at      ``budget`` (400 bytes) and
+       buffer and left no room for status.                   200 to 255.                                     ``config``
+R9     The middle band held 2,392 um of macros     serious   ``u_qspec_ram`` stands above the frame          floorplan check in CI and
+       in a 2,320 um core.                                   buffers, and the bank cluster spans about 280   global route without overflow
+                                                             to 1,560 um.                                    in the macro channels
+R10    Clock gates on every unit stopped the link  serious   Only datapath units are gated. Port             ``idle`` (long idle on both
+       side's pointer synchronizers, so no packet            registers, synchronizers and hand-off state     streams), crossings check of
+       left.                                                 run on free clocks.                             the sign-off
+R11    A core reset in mid-packet cleared the      serious   Each reset clears its own domain. The hand-off  ``core_reset``, ``link_reset``,
+       link half of the descriptor FIFO.                     restarts through a flush handshake and the      ``both_resets``, ``min_reset``,
+                                                             read pointer advances at packet end.            ``reset_sweep``
+R12    An asynchronous reset shortly after a       moderate  Macro address and data registers have no        netlist check that no register
+       write edge changed a macro's address                  reset, and their enables are cleared            driving a macro's pins has an
+       inside its hold window.                               synchronously.                                  asynchronous reset;
+                                                                                                             ``core_reset`` during table
+                                                                                                             loads and frame writes
+R13    A core reset in mid-packet left             moderate  After a reset or a malformed beat, the input    ``core_reset``, ``malformed``
+       ``stream_in`` parsing table data as a                 discards beats through the next TLAST, and the
+       header.                                               frame length is checked.
+R14    RTL cut to 5% of 8.680 ns leaves paths at   moderate  Long paths are cut until placed slack is        placed timing at 8.333 ns in
+       9% of the 8.333 ns ECO period.                        within 5% of the 120 MHz period.                ``runs/``
+R15    A core reset asserted asynchronously just   serious   The core reset is sampled by the clock. The     netlist check of R12;
+       before an edge could clear a table load's             first step forces every macro enable off and    ``core_reset`` during a table
+       address counter while the address                     the rest of the domain is cleared two cycles    load, then the cut load sent
+       register sampled it, and overwrite a                  later, inside the 250 ns minimum.               again and frames compared
+       table word outside the load.                                                                          with the model
+R16    After a core reset the link side could see  serious   The write pointer seen by the link side is      ``reset_sweep`` (a core reset
+       the cleared write pointer before the flush            delayed two cycles more than the flush level,   in each cycle of a packet and
+       and send an old descriptor again.                     and no packet starts while the flush is         of the hand-off); no repeated
+                                                             active.                                         packet may appear
+R17    After a core reset the restarted encoder    serious   Frame-buffer writes, frames and status, wait    ``core_reset`` with
+       could overwrite the slot still being sent             until both halves report empty.                 ``m_axis_tready`` held low;
+       on ``m_axis``.                                                                                        no spliced packet may appear
+R18    A budget or commit packet sent right after  moderate  Budgets are captured with each stream frame at  ``config``
+       a frame's TLAST could act on that frame               its first PCM word. A commit waits until the
+       while it was still being coded.                       encoder is idle, as a table load does.
+R19    Discarding through the next TLAST after a   moderate  After a core reset the host sends a one-beat    ``core_reset`` (reset between
+       reset could swallow the host's commit, and            PCM packet before its first configuration       packets), ``malformed``
+       a malformed beat that carried TLAST                   packet. A malformed beat that carries TLAST
+       discarded the next good packet.                       ends its own discard.
+=====  ==========================================  ========  ==============================================  ==============================
