@@ -48,10 +48,15 @@ pnr-inputs: $(SYNTH_NETLIST)
 
 # Each step runs even when an earlier one failed, where it can, and the last
 # line counts them.
-TEST_STEPS := bench place place-check eq early layout-check macro-registers
+TEST_STEPS := tables bench place place-check eq early layout-check macro-registers
 
-.PHONY: test-bench test-place test-place-check test-eq test-early test-layout-check \
+.PHONY: test-tables test-bench test-place test-place-check test-eq test-early test-layout-check \
         test-macro-registers
+
+# every table stays in its memory region, and a planted oversized table fails
+test-tables:
+	cd model && python3 check_tables.py
+	cd model && ! python3 check_tables.py --plant > /dev/null
 test-bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
@@ -74,6 +79,9 @@ test-layout-check:
 # registers in front of the macros have no asynchronous reset
 test-macro-registers: $(SYNTH_NETLIST)
 	python3 checks/macro_registers.py $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/checks
+	python3 checks/plant_async_macro_register.py $(SYNTH_NETLIST) $(BUILD)/checks/async_macro_register.v
+	! python3 checks/macro_registers.py $(BUILD)/checks/async_macro_register.v > /dev/null
 
 test:
 	@passed=0; failed=0; failures=""; \
