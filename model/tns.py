@@ -120,4 +120,4 @@ def run(mem, channel, ctx):
 def cycles(last_active):
     # start to done at four lanes, set by the recursion of filter 1 and the
     # filtering of filter 1 when it is active
-    return 1674 if last_active else 1301
+    return 1689 if last_active else 1316

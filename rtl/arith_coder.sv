@@ -31,7 +31,8 @@ module arith_coder (
     output logic [15:0] bwd_bits
 );
 
-    localparam int SYMBOL_DEPTH = 8;
+    localparam int SYMBOL_DEPTH = 7;
+    localparam int TUPLE_DEPTH = 3;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -57,36 +58,26 @@ module arith_coder (
     logic [2:0]  read_valid;
     logic [15:0] fetch_a;
     logic [15:0] fetch_b;
-    logic [14:0] fetch_or;
-    logic [3:0]  fetch_levels;
-    logic [35:0] tuple_fifo [4];
+    logic [31:0] tuple_fifo [TUPLE_DEPTH];
     logic [1:0]  tuple_read;
     logic [1:0]  tuple_write;
     logic [2:0]  tuple_count;
     logic        tuple_push;
     logic        tuple_pop;
 
-    assign fetch_issue = (phase == RUN) & (fetch_tuple < lastnz) & (fetch_reserved < 3'd4);
+    // A tuple holds its place from the read until its last symbol, and a
+    // place freed in a cycle can be taken in the same cycle.
+    assign fetch_issue = (phase == RUN) & (fetch_tuple < lastnz) & (fetch_reserved < 3'(TUPLE_DEPTH) + {2'd0, tuple_pop});
     assign tuple_push = read_valid[2];
     assign fetch_a = qspec_rdata[15] ? (~qspec_rdata[15:0] + 16'd1) : qspec_rdata[15:0];
     assign fetch_b = qspec_rdata[31] ? (~qspec_rdata[31:16] + 16'd1) : qspec_rdata[31:16];
-    assign fetch_or = fetch_a[14:0] | fetch_b[14:0];
-
-    always_comb begin
-        fetch_levels = '0;
-        for (int bit_index = 2; bit_index < 15; bit_index++) begin
-            if (fetch_or[bit_index]) begin
-                fetch_levels = 4'(bit_index - 1);
-            end
-        end
-    end
 
     assign qspec_en = fetch_issue;
     assign qspec_addr = fetch_issue ? fetch_tuple : 8'd0;
 
     always_ff @(posedge clk) begin
         if (tuple_push) begin
-            tuple_fifo[tuple_write] <= {fetch_levels, qspec_rdata[31], qspec_rdata[15], fetch_b[14:0], fetch_a[14:0]};
+            tuple_fifo[tuple_write] <= {qspec_rdata[31], qspec_rdata[15], fetch_b[14:0], fetch_a[14:0]};
         end
     end
 
@@ -118,6 +109,7 @@ module arith_coder (
     logic [3:0]  tuple_class;
     logic [3:0]  symbol_reserved;
     logic        symbol_fire;
+    logic        update_fire;
     logic        symbol_pop;
 
     assign symbol_last = tuple_level == tuple_levels;
@@ -129,9 +121,21 @@ module arith_coder (
     assign tuple_sum = {1'b0, tuple_a} + {1'b0, tuple_b};
     assign tuple_class = (tuple_sum > 16'd15) ? 4'd15 : tuple_sum[3:0];
     // A symbol holds a place in the symbol queue from its context read until
-    // it moves to the head register, so the queue never overflows.
-    assign symbol_fire = tuple_valid & (symbol_reserved < 4'(SYMBOL_DEPTH));
-    assign tuple_pop = (tuple_count != '0) & (~tuple_valid | (symbol_fire & symbol_last));
+    // its interval update, so the queue never overflows. A place that is freed
+    // in a cycle can be taken in the same cycle.
+    assign symbol_fire = tuple_valid & (symbol_reserved < 4'(SYMBOL_DEPTH) + {3'd0, update_fire});
+    assign tuple_valid = tuple_count != '0;
+    assign tuple_pop = symbol_fire & symbol_last;
+    assign {tuple_sign_b, tuple_sign_a, tuple_b, tuple_a} = tuple_fifo[tuple_read];
+
+    always_comb begin
+        tuple_levels = '0;
+        for (int bit_index = 2; bit_index < 15; bit_index++) begin
+            if (tuple_a[bit_index] | tuple_b[bit_index]) begin
+                tuple_levels = 4'(bit_index - 1);
+            end
+        end
+    end
 
     always_comb begin
         if (tuple_level == '0) begin
@@ -160,7 +164,6 @@ module arith_coder (
             tuple_read <= '0;
             tuple_write <= '0;
             tuple_count <= '0;
-            tuple_valid <= 1'b0;
             tuple_index <= '0;
             tuple_level <= '0;
             context_m1 <= '0;
@@ -172,7 +175,6 @@ module arith_coder (
             tuple_read <= '0;
             tuple_write <= '0;
             tuple_count <= '0;
-            tuple_valid <= 1'b0;
             tuple_index <= '0;
             tuple_level <= '0;
             context_m1 <= '0;
@@ -185,10 +187,10 @@ module arith_coder (
             end
             fetch_reserved <= fetch_reserved + {2'd0, fetch_issue} - {2'd0, tuple_pop};
             if (tuple_push) begin
-                tuple_write <= tuple_write + 2'd1;
+                tuple_write <= (tuple_write == 2'(TUPLE_DEPTH - 1)) ? 2'd0 : tuple_write + 2'd1;
             end
             if (tuple_pop) begin
-                tuple_read <= tuple_read + 2'd1;
+                tuple_read <= (tuple_read == 2'(TUPLE_DEPTH - 1)) ? 2'd0 : tuple_read + 2'd1;
             end
             tuple_count <= tuple_count + {2'd0, tuple_push} - {2'd0, tuple_pop};
             if (symbol_fire & symbol_last) begin
@@ -197,19 +199,10 @@ module arith_coder (
                 context_m1 <= tuple_class;
             end
             if (tuple_pop) begin
-                tuple_valid <= 1'b1;
                 tuple_level <= '0;
-            end else if (symbol_fire & symbol_last) begin
-                tuple_valid <= 1'b0;
             end else if (symbol_fire) begin
                 tuple_level <= tuple_level + 4'd1;
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (tuple_pop) begin
-            {tuple_levels, tuple_sign_b, tuple_sign_a, tuple_b, tuple_a} <= tuple_fifo[tuple_read];
         end
     end
 
@@ -277,7 +270,6 @@ module arith_coder (
     logic        head_valid;
     logic [9:0]  head_cum;
     logic [9:0]  head_freq;
-    logic        update_fire;
     logic [24:0] low;
     logic [23:0] range;
     logic [13:0] step;
@@ -293,7 +285,9 @@ module arith_coder (
     logic [8:0]  staged_second;
     logic [2:0]  queue_used;
 
-    assign symbol_pop = (symbol_count != '0) & (~head_valid | update_fire);
+    assign head_valid = symbol_count != '0;
+    assign symbol_pop = update_fire;
+    assign {head_freq, head_cum} = symbol_fifo[symbol_read];
     assign queue_used = queue_count + {1'b0, staged_count};
     assign update_fire = head_valid & (queue_used < 3'd3);
     assign step = range[23:10];
@@ -304,9 +298,6 @@ module arith_coder (
     always_ff @(posedge clk) begin
         if (entry_valid[2]) begin
             symbol_fifo[symbol_write] <= {entry_half[25:16], entry_half[9:0]};
-        end
-        if (symbol_pop) begin
-            {head_freq, head_cum} <= symbol_fifo[symbol_read];
         end
     end
 
@@ -344,7 +335,6 @@ module arith_coder (
             symbol_write <= '0;
             symbol_count <= '0;
             symbol_reserved <= '0;
-            head_valid <= 1'b0;
             low <= '0;
             range <= 24'hFFFFFF;
         end else if (start) begin
@@ -352,23 +342,17 @@ module arith_coder (
             symbol_write <= '0;
             symbol_count <= '0;
             symbol_reserved <= '0;
-            head_valid <= 1'b0;
             low <= '0;
             range <= 24'hFFFFFF;
         end else begin
             if (entry_valid[2]) begin
-                symbol_write <= symbol_write + 3'd1;
+                symbol_write <= (symbol_write == 3'(SYMBOL_DEPTH - 1)) ? 3'd0 : symbol_write + 3'd1;
             end
             if (symbol_pop) begin
-                symbol_read <= symbol_read + 3'd1;
+                symbol_read <= (symbol_read == 3'(SYMBOL_DEPTH - 1)) ? 3'd0 : symbol_read + 3'd1;
             end
             symbol_count <= symbol_count + {3'd0, entry_valid[2]} - {3'd0, symbol_pop};
             symbol_reserved <= symbol_reserved + {3'd0, symbol_fire} - {3'd0, symbol_pop};
-            if (symbol_pop) begin
-                head_valid <= 1'b1;
-            end else if (update_fire) begin
-                head_valid <= 1'b0;
-            end
             if (update_fire) begin
                 if (range_product < 24'h000100) begin
                     low <= {1'b0, low_sum[7:0], 16'd0};
@@ -395,11 +379,16 @@ module arith_coder (
     logic [8:0]  raw;
     logic        cache_valid;
     logic [7:0]  cache;
+    logic [8:0]  run_count;
+    logic        run_emit;
     logic [8:0]  pending;
     logic [8:0]  run_left;
     logic [7:0]  run_value;
     logic        final_sent;
 
+    // One counter counts the held 0xFF bytes and then the carried run.
+    assign pending = run_emit ? 9'd0 : run_count;
+    assign run_left = run_emit ? run_count : 9'd0;
     assign queue_pop = (queue_count != '0) & (run_left == '0);
     assign raw = byte_queue[queue_read];
 
@@ -424,8 +413,8 @@ module arith_coder (
             queue_count <= '0;
             cache_valid <= 1'b0;
             cache <= '0;
-            pending <= '0;
-            run_left <= '0;
+            run_count <= '0;
+            run_emit <= 1'b0;
             run_value <= '0;
             final_sent <= 1'b0;
             fwd_valid <= 1'b0;
@@ -436,8 +425,8 @@ module arith_coder (
             queue_write <= '0;
             queue_count <= '0;
             cache_valid <= 1'b0;
-            pending <= '0;
-            run_left <= '0;
+            run_count <= '0;
+            run_emit <= 1'b0;
             final_sent <= 1'b0;
             fwd_valid <= 1'b0;
         end else begin
@@ -451,25 +440,26 @@ module arith_coder (
             if (run_left != '0) begin
                 fwd_valid <= 1'b1;
                 fwd_byte <= run_value;
-                run_left <= run_left - 9'd1;
+                run_count <= run_count - 9'd1;
             end else if (queue_pop) begin
                 if ((raw[7:0] != 8'hFF) | raw[8]) begin
                     fwd_valid <= cache_valid;
                     fwd_byte <= cache + {7'd0, raw[8]};
-                    run_left <= pending;
+                    run_count <= pending;
+                    run_emit <= 1'b1;
                     run_value <= raw[8] ? 8'h00 : 8'hFF;
-                    pending <= '0;
                     cache <= raw[7:0];
                     cache_valid <= 1'b1;
                 end else begin
-                    pending <= pending + 9'd1;
+                    run_count <= pending + 9'd1;
+                    run_emit <= 1'b0;
                 end
             end else if ((phase == FINAL) & ~final_sent & (staged_count == '0)) begin
                 fwd_valid <= cache_valid;
                 fwd_byte <= cache;
-                run_left <= pending;
+                run_count <= pending;
+                run_emit <= 1'b1;
                 run_value <= 8'hFF;
-                pending <= '0;
                 cache_valid <= 1'b0;
                 final_sent <= 1'b1;
             end

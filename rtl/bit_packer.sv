@@ -99,14 +99,16 @@ module bit_packer (
     logic        chunk_full;
     logic [31:0] chunk_string;
     logic [31:0] partial_string;
-    logic [63:0] partial_wide;
+    logic [5:0]  field_place;
 
-    assign shifted = (accumulator << field_count) | {32'd0, field_bits};
+    // The accumulator holds its fill bits at the top, zeros below, and a field
+    // is placed under them.
     assign fill_sum = fill + {1'b0, field_count};
+    assign field_place = 6'd48 - fill_sum;
+    assign shifted = accumulator | ({32'd0, field_bits} << field_place);
     assign chunk_full = field_valid & (fill_sum >= 6'd32);
-    assign chunk_string = 32'(shifted >> (fill_sum - 6'd32));
-    assign partial_wide = {32'd0, accumulator[31:0]} << (7'd32 - {1'b0, fill});
-    assign partial_string = partial_wide[31:0];
+    assign chunk_string = shifted[47:16];
+    assign partial_string = accumulator[47:16];
 
     // ========================================================================
     // Forward bytes and stream writes
@@ -114,57 +116,51 @@ module bit_packer (
 
     logic [8:0]  forward_count;
     logic [31:0] forward_word;
+    logic        forward_take;
+    logic        forward_last;
+    logic        forward_write;
     logic        forward_pending;
-    logic [31:0] forward_pending_word;
-    logic [6:0]  forward_pending_index;
-    logic        backward_pending;
-    logic [31:0] backward_pending_word;
-    logic [6:0]  backward_pending_index;
+    logic [6:0]  forward_index;
+    logic [31:0] forward_data;
+    logic        backward_write;
     logic [31:0] head;
     logic        coder_seen;
     logic        side_seen;
+
+    // A backward chunk is written when it fills. A forward word that fills in
+    // the same cycle is held in forward_word and written one cycle later. The
+    // port is free then because chunks fill at most every other cycle.
+    assign forward_take = fwd_valid & (phase == STREAM);
+    assign forward_last = forward_take & (forward_count[1:0] == 2'd3);
+    assign backward_write = chunk_full & (phase == STREAM) & (chunk != {4'd0, head_chunk});
+    assign forward_write = (forward_last & ~backward_write) | forward_pending;
+    assign forward_index = forward_count[8:2] - {6'd0, forward_pending};
+    assign forward_data = {forward_word[31:24] | (forward_last ? fwd_byte : 8'd0), forward_word[23:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             forward_count <= '0;
             forward_pending <= 1'b0;
-            backward_pending <= 1'b0;
         end else if (start) begin
             forward_count <= '0;
             forward_pending <= 1'b0;
-            backward_pending <= 1'b0;
         end else begin
-            if (fwd_valid & (phase == STREAM)) begin
+            if (forward_take) begin
                 forward_count <= forward_count + 9'd1;
             end
-            if (fwd_valid & (phase == STREAM) & (forward_count[1:0] == 2'd3)) begin
-                forward_pending <= 1'b1;
-            end else if (forward_pending) begin
-                forward_pending <= 1'b0;
-            end
-            if (chunk_full & (phase == STREAM) & (chunk != {4'd0, head_chunk})) begin
-                backward_pending <= 1'b1;
-            end else if (backward_pending & ~forward_pending) begin
-                backward_pending <= 1'b0;
-            end
+            forward_pending <= forward_last & backward_write;
         end
     end
 
     always_ff @(posedge clk) begin
         if (start) begin
             forward_word <= '0;
-        end else if (fwd_valid & (phase == STREAM)) begin
-            if (forward_count[1:0] == 2'd3) begin
-                forward_pending_word <= forward_word | {fwd_byte, 24'd0};
-                forward_pending_index <= forward_count[8:2];
-                forward_word <= '0;
-            end else begin
-                forward_word <= forward_word | ({24'd0, fwd_byte} << {forward_count[1:0], 3'b000});
-            end
-        end
-        if (chunk_full & (phase == STREAM) & (chunk != {4'd0, head_chunk})) begin
-            backward_pending_word <= frame_word(chunk_string);
-            backward_pending_index <= top - chunk;
+        end else if (forward_last) begin
+            forward_word <= backward_write ? {fwd_byte, forward_word[23:0]} : 32'd0;
+        end else if (forward_take) begin
+            forward_word <= (forward_pending ? 32'd0 : forward_word) | ({24'd0, fwd_byte} << {forward_count[1:0], 3'b000});
+        end else if (forward_pending) begin
+            forward_word <= '0;
         end
     end
 
@@ -375,7 +371,7 @@ module bit_packer (
             fill <= {1'b0, pad};
             chunk <= '0;
         end else if (field_valid) begin
-            accumulator <= shifted;
+            accumulator <= chunk_full ? {shifted[15:0], 32'd0} : shifted;
             fill <= chunk_full ? (fill_sum - 6'd32) : fill_sum;
             if (chunk_full) begin
                 chunk <= chunk + 7'd1;
@@ -394,32 +390,32 @@ module bit_packer (
     // Frame-buffer writes
     // ========================================================================
 
+    logic [6:0] fb_word;
+
     always_comb begin
         fb_en = 1'b0;
-        fb_addr = '0;
+        fb_word = '0;
         fb_wdata = '0;
-        if (forward_pending) begin
+        if (chunk_full & ((phase == SIDE) | backward_write)) begin
             fb_en = 1'b1;
-            fb_addr = base + {1'b0, forward_pending_index};
-            fb_wdata = forward_pending_word;
-        end else if (backward_pending) begin
+            fb_word = top - chunk;
+            fb_wdata = frame_word(chunk_string);
+        end else if (forward_write) begin
             fb_en = 1'b1;
-            fb_addr = base + {1'b0, backward_pending_index};
-            fb_wdata = backward_pending_word;
+            fb_word = forward_index;
+            fb_wdata = forward_data;
         end else if (tail_process & (tail_word != head_word)) begin
             fb_en = 1'b1;
-            fb_addr = base + {1'b0, tail_word};
+            fb_word = tail_word;
             fb_wdata = tail_data;
-        end else if ((phase == SIDE) & chunk_full) begin
-            fb_en = 1'b1;
-            fb_addr = base + {1'b0, top - chunk};
-            fb_wdata = frame_word(chunk_string);
         end else if (phase == HEAD) begin
             fb_en = 1'b1;
-            fb_addr = base + {1'b0, head_word};
+            fb_word = head_word;
             fb_wdata = frame_word(partial_string) | head;
         end
     end
+
+    assign fb_addr = fb_en ? (base + {1'b0, fb_word}) : 8'd0;
 
     // ========================================================================
     // Sequence
@@ -456,7 +452,7 @@ module bit_packer (
                     end
                 end
                 DRAIN: begin
-                    if (~forward_pending & ~backward_pending) begin
+                    if (~forward_pending) begin
                         phase <= TAIL;
                     end
                 end

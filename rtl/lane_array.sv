@@ -35,21 +35,29 @@ module lane_array #(
             // Stage 1: operand add or subtract, saturated to 24 bits
             // ----------------------------------------------------------------
 
+            // One adder serves all four forms, with a subtrahend inverted
+            // and the carry in set.
             logic signed [23:0] a;
             logic signed [23:0] b;
+            logic [1:0]         pre;
+            logic [23:0]        first;
+            logic [23:0]        second;
             logic signed [24:0] operand_sum;
             logic signed [23:0] operand_next;
 
             assign a = lane_a[lane*24 +: 24];
             assign b = lane_b[lane*24 +: 24];
+            assign pre = lane_pre[lane*2 +: 2];
 
             always_comb begin
-                case (lane_pre[lane*2 +: 2])
-                    2'd0:    operand_sum = {a[23], a};
-                    2'd1:    operand_sum = {a[23], a} + {b[23], b};
-                    2'd2:    operand_sum = {a[23], a} - {b[23], b};
-                    default: operand_sum = {b[23], b} - {a[23], a};
+                first = (pre == 2'd3) ? b : a;
+                case (pre)
+                    2'd0:    second = 24'd0;
+                    2'd1:    second = b;
+                    2'd2:    second = ~b;
+                    default: second = ~a;
                 endcase
+                operand_sum = {first[23], first} + {second[23], second} + {24'd0, pre[1]};
                 if (operand_sum[24] != operand_sum[23]) begin
                     operand_next = operand_sum[24] ? 24'sh800000 : 24'sh7fffff;
                 end else begin
@@ -72,15 +80,15 @@ module lane_array #(
                 end
             end
 
+            // An idle lane carries a zero operand and acc = 1, so the
+            // accumulator keeps its value without an enable.
             always_ff @(posedge clk) begin
-                if (lane_valid[lane]) begin
-                    operand <= operand_next;
-                    coef <= lane_coef[lane*16 +: 16];
-                    operand_acc <= lane_acc[lane*2 +: 2];
-                    operand_last <= lane_last[lane];
-                    operand_shift <= lane_shift[lane*6 +: 6];
-                    operand_tag <= lane_tag[lane*12 +: 12];
-                end
+                operand <= lane_valid[lane] ? operand_next : 24'sd0;
+                coef <= lane_coef[lane*16 +: 16];
+                operand_acc <= lane_valid[lane] ? lane_acc[lane*2 +: 2] : 2'd1;
+                operand_last <= lane_last[lane];
+                operand_shift <= lane_shift[lane*6 +: 6];
+                operand_tag <= lane_tag[lane*12 +: 12];
             end
 
             // ----------------------------------------------------------------
@@ -102,13 +110,11 @@ module lane_array #(
             end
 
             always_ff @(posedge clk) begin
-                if (operand_valid[lane]) begin
-                    product <= operand * coef;
-                    product_acc <= operand_acc;
-                    product_last <= operand_last;
-                    product_shift <= operand_shift;
-                    product_tag <= operand_tag;
-                end
+                product <= operand * coef;
+                product_acc <= operand_acc;
+                product_last <= operand_last;
+                product_shift <= operand_shift;
+                product_tag <= operand_tag;
             end
 
             // ----------------------------------------------------------------
@@ -124,13 +130,13 @@ module lane_array #(
 
             assign product_wide = {{8{product[39]}}, product};
 
+            logic [47:0] sum_base;
+            logic [47:0] sum_addend;
+
             always_comb begin
-                case (product_acc)
-                    2'd0:    sum_next = product_wide;
-                    2'd1:    sum_next = sum + product_wide;
-                    2'd2:    sum_next = sum - product_wide;
-                    default: sum_next = -product_wide;
-                endcase
+                sum_base = ((product_acc == 2'd1) | (product_acc == 2'd2)) ? sum : 48'd0;
+                sum_addend = product_acc[1] ? ~product_wide : product_wide;
+                sum_next = sum_base + sum_addend + {47'd0, product_acc[1]};
             end
 
             always_ff @(posedge clk or negedge rst_n) begin
@@ -142,12 +148,10 @@ module lane_array #(
             end
 
             always_ff @(posedge clk) begin
-                if (product_valid[lane]) begin
-                    sum <= sum_next;
-                    sum_last <= product_last;
-                    sum_shift <= product_shift;
-                    sum_tag <= product_tag;
-                end
+                sum <= sum_next;
+                sum_last <= product_last;
+                sum_shift <= product_shift;
+                sum_tag <= product_tag;
             end
 
             // ----------------------------------------------------------------
@@ -156,21 +160,37 @@ module lane_array #(
 
             // (acc + 2^(shift-1)) >> shift equals (acc >> shift) plus bit
             // shift - 1 of acc, so only a 24-bit increment follows the
-            // shifter. The range is judged on the shifted value, where only
-            // 2^23 - 1 and -2^23 - 1 change sides with the increment.
-            logic signed [47:0] shifted;
+            // shifter. The accumulator is shifted with a zero below it, so
+            // that bit drops out of the same shifter. The range is judged on
+            // the shifted value, where only 2^23 - 1 and -2^23 - 1 change
+            // sides with the increment. Its upper half is never built: a bit
+            // of the accumulator lands there when it lies at least 24 places
+            // above the shift.
+            logic [24:0]        extended;
+            logic signed [23:0] shifted;
             logic               round_bit;
             logic [23:0]        incremented;
+            logic [22:0]        above;
+            logic               upper_sign;
             logic               high_zero;
             logic               high_one;
             logic               low_one;
             logic signed [23:0] data_next;
 
-            assign shifted = sum >>> sum_shift;
-            assign round_bit = (sum_shift != 6'd0) & sum[sum_shift - 6'd1];
-            assign incremented = shifted[23:0] + {23'd0, round_bit};
-            assign high_zero = ~(|shifted[47:24]);
-            assign high_one = &shifted[47:24];
+            assign extended = 25'($signed({sum, 1'b0}) >>> sum_shift);
+            assign shifted = extended[24:1];
+            assign round_bit = extended[0];
+            assign incremented = shifted + {23'd0, round_bit};
+
+            always_comb begin
+                for (int place = 0; place < 23; place++) begin
+                    above[place] = (sum_shift <= 6'(place)) & (sum[24 + place] ^ sum[47]);
+                end
+            end
+
+            assign upper_sign = ~(|above);
+            assign high_zero = upper_sign & ~sum[47];
+            assign high_one = upper_sign & sum[47];
             assign low_one = &shifted[22:0];
 
             always_comb begin
@@ -185,7 +205,7 @@ module lane_array #(
                 end else if (high_one & ~shifted[23] & round_bit & low_one) begin
                     data_next = 24'sh800000;
                 end else begin
-                    data_next = shifted[47] ? 24'sh800000 : 24'sh7fffff;
+                    data_next = sum[47] ? 24'sh800000 : 24'sh7fffff;
                 end
             end
 
@@ -197,12 +217,12 @@ module lane_array #(
                 end
             end
 
+            // The result words follow every cycle and are read only
+            // with res_valid.
             always_ff @(posedge clk) begin
-                if (sum_valid[lane] & sum_last) begin
-                    res_data[lane*24 +: 24] <= data_next;
-                    res_acc[lane*48 +: 48] <= sum;
-                    res_tag[lane*12 +: 12] <= sum_tag;
-                end
+                res_data[lane*24 +: 24] <= data_next;
+                res_acc[lane*48 +: 48] <= sum;
+                res_tag[lane*12 +: 12] <= sum_tag;
             end
 
         end

@@ -164,89 +164,19 @@ module mdct #(
     // ========================================================================
 
     // Lanes run in pairs on one job, the even lane on the real part of an
-    // output and the odd lane on its imaginary part. Each entry holds, for
-    // both lanes, operand a, operand b, pre, acc and coefficient code, then
-    // last and the destination slot.
-    logic [4:0]  issue_step;
-    logic [35:0] decode;
+    // output and the odd lane on its imaginary part. Operand code 2w + h
+    // names half h of data word w. Coefficient codes 0 to 7 name a slot,
+    // 8 to 11 half of slot 0, 1, 4 or 5, and 12 the Q14 unity.
+    localparam logic [1:0] PRE_A   = 2'd0;
+    localparam logic [1:0] PRE_ADD = 2'd1;
+    localparam logic [1:0] PRE_SUB = 2'd2;
+    localparam logic [1:0] ACC_SET = 2'd0;
+    localparam logic [1:0] ACC_ADD = 2'd1;
+    localparam logic [1:0] ACC_SUB = 2'd2;
+    localparam logic [1:0] ACC_NEG = 2'd3;
+    localparam logic [3:0] UNITY   = 4'd12;
 
-    always_comb begin
-        case ({shape, issue_step})
-            {SHAPE_WINDOW, 5'd0}:  decode = {4'd1, 4'd0, 2'd0, 2'd3, 4'd0, 4'd5, 4'd0, 2'd0, 2'd0, 4'd2, 1'b0, 3'd0};
-            {SHAPE_WINDOW, 5'd1}:  decode = {4'd2, 4'd0, 2'd0, 2'd2, 4'd1, 4'd6, 4'd0, 2'd0, 2'd2, 4'd3, 1'b1, 3'd0};
-            {SHAPE_WINDOW, 5'd2}:  decode = {4'd4, 4'd0, 2'd0, 2'd0, 4'd4, 4'd0, 4'd0, 2'd0, 2'd3, 4'd6, 1'b0, 3'd1};
-            {SHAPE_WINDOW, 5'd3}:  decode = {4'd7, 4'd0, 2'd0, 2'd2, 4'd5, 4'd3, 4'd0, 2'd0, 2'd2, 4'd7, 1'b1, 3'd1};
-            {SHAPE_PRE, 5'd0}:  decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd0, 4'd0, 4'd0, 2'd0, 2'd0, 4'd1, 1'b0, 3'd0};
-            {SHAPE_PRE, 5'd1}:  decode = {4'd1, 4'd0, 2'd0, 2'd2, 4'd1, 4'd1, 4'd0, 2'd0, 2'd1, 4'd0, 1'b1, 3'd0};
-            {SHAPE_PRE, 5'd2}:  decode = {4'd2, 4'd0, 2'd0, 2'd0, 4'd2, 4'd2, 4'd0, 2'd0, 2'd0, 4'd3, 1'b0, 3'd1};
-            {SHAPE_PRE, 5'd3}:  decode = {4'd3, 4'd0, 2'd0, 2'd2, 4'd3, 4'd3, 4'd0, 2'd0, 2'd1, 4'd2, 1'b1, 3'd1};
-            {SHAPE_PRE, 5'd4}:  decode = {4'd4, 4'd0, 2'd0, 2'd0, 4'd4, 4'd4, 4'd0, 2'd0, 2'd0, 4'd5, 1'b0, 3'd2};
-            {SHAPE_PRE, 5'd5}:  decode = {4'd5, 4'd0, 2'd0, 2'd2, 4'd5, 4'd5, 4'd0, 2'd0, 2'd1, 4'd4, 1'b1, 3'd2};
-            {SHAPE_PRE, 5'd6}:  decode = {4'd6, 4'd0, 2'd0, 2'd0, 4'd6, 4'd6, 4'd0, 2'd0, 2'd0, 4'd7, 1'b0, 3'd3};
-            {SHAPE_PRE, 5'd7}:  decode = {4'd7, 4'd0, 2'd0, 2'd2, 4'd7, 4'd7, 4'd0, 2'd0, 2'd1, 4'd6, 1'b1, 3'd3};
-            {SHAPE_RADIX4, 5'd0}:  decode = {4'd0, 4'd4, 2'd1, 2'd0, 4'd12, 4'd1, 4'd5, 2'd1, 2'd0, 4'd12, 1'b0, 3'd0};
-            {SHAPE_RADIX4, 5'd1}:  decode = {4'd2, 4'd6, 2'd1, 2'd1, 4'd12, 4'd3, 4'd7, 2'd1, 2'd1, 4'd12, 1'b1, 3'd0};
-            {SHAPE_RADIX4, 5'd2}:  decode = {4'd0, 4'd4, 2'd2, 2'd0, 4'd0, 4'd1, 4'd5, 2'd2, 2'd0, 4'd0, 1'b0, 3'd1};
-            {SHAPE_RADIX4, 5'd3}:  decode = {4'd3, 4'd7, 2'd2, 2'd1, 4'd0, 4'd2, 4'd6, 2'd2, 2'd2, 4'd0, 1'b0, 3'd1};
-            {SHAPE_RADIX4, 5'd4}:  decode = {4'd1, 4'd5, 2'd2, 2'd2, 4'd1, 4'd0, 4'd4, 2'd2, 2'd1, 4'd1, 1'b0, 3'd1};
-            {SHAPE_RADIX4, 5'd5}:  decode = {4'd2, 4'd6, 2'd2, 2'd1, 4'd1, 4'd3, 4'd7, 2'd2, 2'd1, 4'd1, 1'b1, 3'd1};
-            {SHAPE_RADIX4, 5'd6}:  decode = {4'd0, 4'd4, 2'd1, 2'd0, 4'd2, 4'd1, 4'd5, 2'd1, 2'd0, 4'd2, 1'b0, 3'd2};
-            {SHAPE_RADIX4, 5'd7}:  decode = {4'd2, 4'd6, 2'd1, 2'd2, 4'd2, 4'd3, 4'd7, 2'd1, 2'd2, 4'd2, 1'b0, 3'd2};
-            {SHAPE_RADIX4, 5'd8}:  decode = {4'd1, 4'd5, 2'd1, 2'd2, 4'd3, 4'd0, 4'd4, 2'd1, 2'd1, 4'd3, 1'b0, 3'd2};
-            {SHAPE_RADIX4, 5'd9}:  decode = {4'd3, 4'd7, 2'd1, 2'd1, 4'd3, 4'd2, 4'd6, 2'd1, 2'd2, 4'd3, 1'b1, 3'd2};
-            {SHAPE_RADIX4, 5'd10}: decode = {4'd0, 4'd4, 2'd2, 2'd0, 4'd4, 4'd1, 4'd5, 2'd2, 2'd0, 4'd4, 1'b0, 3'd3};
-            {SHAPE_RADIX4, 5'd11}: decode = {4'd3, 4'd7, 2'd2, 2'd2, 4'd4, 4'd2, 4'd6, 2'd2, 2'd1, 4'd4, 1'b0, 3'd3};
-            {SHAPE_RADIX4, 5'd12}: decode = {4'd1, 4'd5, 2'd2, 2'd2, 4'd5, 4'd0, 4'd4, 2'd2, 2'd1, 4'd5, 1'b0, 3'd3};
-            {SHAPE_RADIX4, 5'd13}: decode = {4'd2, 4'd6, 2'd2, 2'd2, 4'd5, 4'd3, 4'd7, 2'd2, 2'd2, 4'd5, 1'b1, 3'd3};
-            {SHAPE_RADIX3, 5'd0}:  decode = {4'd2, 4'd4, 2'd1, 2'd0, 4'd12, 4'd3, 4'd5, 2'd1, 2'd0, 4'd12, 1'b0, 3'd0};
-            {SHAPE_RADIX3, 5'd1}:  decode = {4'd0, 4'd0, 2'd0, 2'd1, 4'd12, 4'd1, 4'd0, 2'd0, 2'd1, 4'd12, 1'b1, 3'd0};
-            {SHAPE_RADIX3, 5'd2}:  decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd0, 4'd1, 4'd0, 2'd0, 2'd0, 4'd0, 1'b0, 3'd1};
-            {SHAPE_RADIX3, 5'd3}:  decode = {4'd1, 4'd0, 2'd0, 2'd2, 4'd1, 4'd0, 4'd0, 2'd0, 2'd1, 4'd1, 1'b0, 3'd1};
-            {SHAPE_RADIX3, 5'd4}:  decode = {4'd2, 4'd4, 2'd1, 2'd2, 4'd8, 4'd3, 4'd5, 2'd1, 2'd2, 4'd8, 1'b0, 3'd1};
-            {SHAPE_RADIX3, 5'd5}:  decode = {4'd3, 4'd5, 2'd1, 2'd1, 4'd9, 4'd2, 4'd4, 2'd1, 2'd2, 4'd9, 1'b0, 3'd1};
-            {SHAPE_RADIX3, 5'd6}:  decode = {4'd3, 4'd5, 2'd2, 2'd1, 4'd2, 4'd2, 4'd4, 2'd2, 2'd2, 4'd2, 1'b0, 3'd1};
-            {SHAPE_RADIX3, 5'd7}:  decode = {4'd2, 4'd4, 2'd2, 2'd1, 4'd3, 4'd3, 4'd5, 2'd2, 2'd1, 4'd3, 1'b1, 3'd1};
-            {SHAPE_RADIX3, 5'd8}:  decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd4, 4'd1, 4'd0, 2'd0, 2'd0, 4'd4, 1'b0, 3'd2};
-            {SHAPE_RADIX3, 5'd9}:  decode = {4'd1, 4'd0, 2'd0, 2'd2, 4'd5, 4'd0, 4'd0, 2'd0, 2'd1, 4'd5, 1'b0, 3'd2};
-            {SHAPE_RADIX3, 5'd10}: decode = {4'd2, 4'd4, 2'd1, 2'd2, 4'd10, 4'd3, 4'd5, 2'd1, 2'd2, 4'd10, 1'b0, 3'd2};
-            {SHAPE_RADIX3, 5'd11}: decode = {4'd3, 4'd5, 2'd1, 2'd1, 4'd11, 4'd2, 4'd4, 2'd1, 2'd2, 4'd11, 1'b0, 3'd2};
-            {SHAPE_RADIX3, 5'd12}: decode = {4'd3, 4'd5, 2'd2, 2'd2, 4'd6, 4'd2, 4'd4, 2'd2, 2'd1, 4'd6, 1'b0, 3'd2};
-            {SHAPE_RADIX3, 5'd13}: decode = {4'd2, 4'd4, 2'd2, 2'd2, 4'd7, 4'd3, 4'd5, 2'd2, 2'd2, 4'd7, 1'b1, 3'd2};
-            {SHAPE_RADIX5, 5'd0}:  decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd12, 4'd1, 4'd0, 2'd0, 2'd0, 4'd12, 1'b0, 3'd0};
-            {SHAPE_RADIX5, 5'd1}:  decode = {4'd2, 4'd8, 2'd1, 2'd1, 4'd12, 4'd3, 4'd9, 2'd1, 2'd1, 4'd12, 1'b0, 3'd0};
-            {SHAPE_RADIX5, 5'd2}:  decode = {4'd4, 4'd6, 2'd1, 2'd1, 4'd12, 4'd5, 4'd7, 2'd1, 2'd1, 4'd12, 1'b1, 3'd0};
-            {SHAPE_RADIX5, 5'd3}:  decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd12, 4'd1, 4'd0, 2'd0, 2'd0, 4'd12, 1'b0, 3'd1};
-            {SHAPE_RADIX5, 5'd4}:  decode = {4'd2, 4'd8, 2'd1, 2'd1, 4'd0, 4'd3, 4'd9, 2'd1, 2'd1, 4'd0, 1'b0, 3'd1};
-            {SHAPE_RADIX5, 5'd5}:  decode = {4'd4, 4'd6, 2'd1, 2'd1, 4'd1, 4'd5, 4'd7, 2'd1, 2'd1, 4'd1, 1'b0, 3'd1};
-            {SHAPE_RADIX5, 5'd6}:  decode = {4'd3, 4'd9, 2'd2, 2'd1, 4'd2, 4'd2, 4'd8, 2'd2, 2'd2, 4'd2, 1'b0, 3'd1};
-            {SHAPE_RADIX5, 5'd7}:  decode = {4'd5, 4'd7, 2'd2, 2'd1, 4'd3, 4'd4, 4'd6, 2'd2, 2'd2, 4'd3, 1'b1, 3'd1};
-            {SHAPE_RADIX5, 5'd8}:  decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd12, 4'd1, 4'd0, 2'd0, 2'd0, 4'd12, 1'b0, 3'd2};
-            {SHAPE_RADIX5, 5'd9}:  decode = {4'd2, 4'd8, 2'd1, 2'd1, 4'd1, 4'd3, 4'd9, 2'd1, 2'd1, 4'd1, 1'b0, 3'd2};
-            {SHAPE_RADIX5, 5'd10}: decode = {4'd4, 4'd6, 2'd1, 2'd1, 4'd0, 4'd5, 4'd7, 2'd1, 2'd1, 4'd0, 1'b0, 3'd2};
-            {SHAPE_RADIX5, 5'd11}: decode = {4'd3, 4'd9, 2'd2, 2'd1, 4'd3, 4'd2, 4'd8, 2'd2, 2'd2, 4'd3, 1'b0, 3'd2};
-            {SHAPE_RADIX5, 5'd12}: decode = {4'd5, 4'd7, 2'd2, 2'd2, 4'd2, 4'd4, 4'd6, 2'd2, 2'd1, 4'd2, 1'b1, 3'd2};
-            {SHAPE_RADIX5, 5'd13}: decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd12, 4'd1, 4'd0, 2'd0, 2'd0, 4'd12, 1'b0, 3'd3};
-            {SHAPE_RADIX5, 5'd14}: decode = {4'd2, 4'd8, 2'd1, 2'd1, 4'd1, 4'd3, 4'd9, 2'd1, 2'd1, 4'd1, 1'b0, 3'd3};
-            {SHAPE_RADIX5, 5'd15}: decode = {4'd4, 4'd6, 2'd1, 2'd1, 4'd0, 4'd5, 4'd7, 2'd1, 2'd1, 4'd0, 1'b0, 3'd3};
-            {SHAPE_RADIX5, 5'd16}: decode = {4'd3, 4'd9, 2'd2, 2'd2, 4'd3, 4'd2, 4'd8, 2'd2, 2'd1, 4'd3, 1'b0, 3'd3};
-            {SHAPE_RADIX5, 5'd17}: decode = {4'd5, 4'd7, 2'd2, 2'd1, 4'd2, 4'd4, 4'd6, 2'd2, 2'd2, 4'd2, 1'b1, 3'd3};
-            {SHAPE_RADIX5, 5'd18}: decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd12, 4'd1, 4'd0, 2'd0, 2'd0, 4'd12, 1'b0, 3'd4};
-            {SHAPE_RADIX5, 5'd19}: decode = {4'd2, 4'd8, 2'd1, 2'd1, 4'd0, 4'd3, 4'd9, 2'd1, 2'd1, 4'd0, 1'b0, 3'd4};
-            {SHAPE_RADIX5, 5'd20}: decode = {4'd4, 4'd6, 2'd1, 2'd1, 4'd1, 4'd5, 4'd7, 2'd1, 2'd1, 4'd1, 1'b0, 3'd4};
-            {SHAPE_RADIX5, 5'd21}: decode = {4'd3, 4'd9, 2'd2, 2'd2, 4'd2, 4'd2, 4'd8, 2'd2, 2'd1, 4'd2, 1'b0, 3'd4};
-            {SHAPE_RADIX5, 5'd22}: decode = {4'd5, 4'd7, 2'd2, 2'd2, 4'd3, 4'd4, 4'd6, 2'd2, 2'd1, 4'd3, 1'b1, 3'd4};
-            {SHAPE_POST, 5'd0}:  decode = {4'd0, 4'd0, 2'd0, 2'd0, 4'd0, 4'd0, 4'd0, 2'd0, 2'd3, 4'd1, 1'b0, 3'd0};
-            {SHAPE_POST, 5'd1}:  decode = {4'd1, 4'd0, 2'd0, 2'd2, 4'd1, 4'd1, 4'd0, 2'd0, 2'd2, 4'd0, 1'b1, 3'd0};
-            {SHAPE_POST, 5'd2}:  decode = {4'd2, 4'd0, 2'd0, 2'd0, 4'd2, 4'd2, 4'd0, 2'd0, 2'd3, 4'd3, 1'b0, 3'd1};
-            {SHAPE_POST, 5'd3}:  decode = {4'd3, 4'd0, 2'd0, 2'd2, 4'd3, 4'd3, 4'd0, 2'd0, 2'd2, 4'd2, 1'b1, 3'd1};
-            {SHAPE_POST, 5'd4}:  decode = {4'd4, 4'd0, 2'd0, 2'd0, 4'd4, 4'd4, 4'd0, 2'd0, 2'd3, 4'd5, 1'b0, 3'd2};
-            {SHAPE_POST, 5'd5}:  decode = {4'd5, 4'd0, 2'd0, 2'd2, 4'd5, 4'd5, 4'd0, 2'd0, 2'd2, 4'd4, 1'b1, 3'd2};
-            {SHAPE_POST, 5'd6}:  decode = {4'd6, 4'd0, 2'd0, 2'd0, 4'd6, 4'd6, 4'd0, 2'd0, 2'd3, 4'd7, 1'b0, 3'd3};
-            {SHAPE_POST, 5'd7}:  decode = {4'd7, 4'd0, 2'd0, 2'd2, 4'd7, 4'd7, 4'd0, 2'd0, 2'd2, 4'd6, 1'b1, 3'd3};
-            default: decode = '0;
-        endcase
-    end
-
+    logic [4:0] issue_step;
     logic [3:0] term_a [2];
     logic [3:0] term_b [2];
     logic [1:0] term_pre [2];
@@ -255,18 +185,187 @@ module mdct #(
     logic       term_last;
     logic [2:0] term_dest;
 
-    assign term_a[0] = decode[35:32];
-    assign term_b[0] = decode[31:28];
-    assign term_pre[0] = decode[27:26];
-    assign term_acc[0] = decode[25:24];
-    assign term_coef[0] = decode[23:20];
-    assign term_a[1] = decode[19:16];
-    assign term_b[1] = decode[15:12];
-    assign term_pre[1] = decode[11:10];
-    assign term_acc[1] = decode[9:8];
-    assign term_coef[1] = decode[7:4];
-    assign term_last = decode[3];
-    assign term_dest = decode[2:0];
+    // Butterfly steps give the real lane's operands and coefficient. The
+    // imaginary lane takes the other half of each operand and the same
+    // coefficient, and both lanes have an accumulate of their own.
+    logic [17:0] fly;
+    logic [3:0]  fly_a;
+    logic [3:0]  fly_b;
+    logic [1:0]  fly_pre;
+    logic [3:0]  fly_coef;
+    logic [1:0]  fly_acc_real;
+    logic [1:0]  fly_acc_imag;
+
+    always_comb begin
+        fly = '0;
+        case (shape)
+            SHAPE_RADIX4: begin
+                case (issue_step)
+                    5'd0:  fly = {4'd0, 4'd4, PRE_ADD, UNITY, ACC_SET, ACC_SET};
+                    5'd1:  fly = {4'd2, 4'd6, PRE_ADD, UNITY, ACC_ADD, ACC_ADD};
+                    5'd2:  fly = {4'd0, 4'd4, PRE_SUB, 4'd0, ACC_SET, ACC_SET};
+                    5'd3:  fly = {4'd3, 4'd7, PRE_SUB, 4'd0, ACC_ADD, ACC_SUB};
+                    5'd4:  fly = {4'd1, 4'd5, PRE_SUB, 4'd1, ACC_SUB, ACC_ADD};
+                    5'd5:  fly = {4'd2, 4'd6, PRE_SUB, 4'd1, ACC_ADD, ACC_ADD};
+                    5'd6:  fly = {4'd0, 4'd4, PRE_ADD, 4'd2, ACC_SET, ACC_SET};
+                    5'd7:  fly = {4'd2, 4'd6, PRE_ADD, 4'd2, ACC_SUB, ACC_SUB};
+                    5'd8:  fly = {4'd1, 4'd5, PRE_ADD, 4'd3, ACC_SUB, ACC_ADD};
+                    5'd9:  fly = {4'd3, 4'd7, PRE_ADD, 4'd3, ACC_ADD, ACC_SUB};
+                    5'd10: fly = {4'd0, 4'd4, PRE_SUB, 4'd4, ACC_SET, ACC_SET};
+                    5'd11: fly = {4'd3, 4'd7, PRE_SUB, 4'd4, ACC_SUB, ACC_ADD};
+                    5'd12: fly = {4'd1, 4'd5, PRE_SUB, 4'd5, ACC_SUB, ACC_ADD};
+                    5'd13: fly = {4'd2, 4'd6, PRE_SUB, 4'd5, ACC_SUB, ACC_SUB};
+                    default: fly = '0;
+                endcase
+            end
+            SHAPE_RADIX3: begin
+                case (issue_step)
+                    5'd0:  fly = {4'd2, 4'd4, PRE_ADD, UNITY, ACC_SET, ACC_SET};
+                    5'd1:  fly = {4'd0, 4'd0, PRE_A, UNITY, ACC_ADD, ACC_ADD};
+                    5'd2:  fly = {4'd0, 4'd0, PRE_A, 4'd0, ACC_SET, ACC_SET};
+                    5'd3:  fly = {4'd1, 4'd0, PRE_A, 4'd1, ACC_SUB, ACC_ADD};
+                    5'd4:  fly = {4'd2, 4'd4, PRE_ADD, 4'd8, ACC_SUB, ACC_SUB};
+                    5'd5:  fly = {4'd3, 4'd5, PRE_ADD, 4'd9, ACC_ADD, ACC_SUB};
+                    5'd6:  fly = {4'd3, 4'd5, PRE_SUB, 4'd2, ACC_ADD, ACC_SUB};
+                    5'd7:  fly = {4'd2, 4'd4, PRE_SUB, 4'd3, ACC_ADD, ACC_ADD};
+                    5'd8:  fly = {4'd0, 4'd0, PRE_A, 4'd4, ACC_SET, ACC_SET};
+                    5'd9:  fly = {4'd1, 4'd0, PRE_A, 4'd5, ACC_SUB, ACC_ADD};
+                    5'd10: fly = {4'd2, 4'd4, PRE_ADD, 4'd10, ACC_SUB, ACC_SUB};
+                    5'd11: fly = {4'd3, 4'd5, PRE_ADD, 4'd11, ACC_ADD, ACC_SUB};
+                    5'd12: fly = {4'd3, 4'd5, PRE_SUB, 4'd6, ACC_SUB, ACC_ADD};
+                    5'd13: fly = {4'd2, 4'd4, PRE_SUB, 4'd7, ACC_SUB, ACC_SUB};
+                    default: fly = '0;
+                endcase
+            end
+            SHAPE_RADIX5: begin
+                case (issue_step)
+                    5'd0:  fly = {4'd0, 4'd0, PRE_A, UNITY, ACC_SET, ACC_SET};
+                    5'd1:  fly = {4'd2, 4'd8, PRE_ADD, UNITY, ACC_ADD, ACC_ADD};
+                    5'd2:  fly = {4'd4, 4'd6, PRE_ADD, UNITY, ACC_ADD, ACC_ADD};
+                    5'd3:  fly = {4'd0, 4'd0, PRE_A, UNITY, ACC_SET, ACC_SET};
+                    5'd4:  fly = {4'd2, 4'd8, PRE_ADD, 4'd0, ACC_ADD, ACC_ADD};
+                    5'd5:  fly = {4'd4, 4'd6, PRE_ADD, 4'd1, ACC_ADD, ACC_ADD};
+                    5'd6:  fly = {4'd3, 4'd9, PRE_SUB, 4'd2, ACC_ADD, ACC_SUB};
+                    5'd7:  fly = {4'd5, 4'd7, PRE_SUB, 4'd3, ACC_ADD, ACC_SUB};
+                    5'd8:  fly = {4'd0, 4'd0, PRE_A, UNITY, ACC_SET, ACC_SET};
+                    5'd9:  fly = {4'd2, 4'd8, PRE_ADD, 4'd1, ACC_ADD, ACC_ADD};
+                    5'd10: fly = {4'd4, 4'd6, PRE_ADD, 4'd0, ACC_ADD, ACC_ADD};
+                    5'd11: fly = {4'd3, 4'd9, PRE_SUB, 4'd3, ACC_ADD, ACC_SUB};
+                    5'd12: fly = {4'd5, 4'd7, PRE_SUB, 4'd2, ACC_SUB, ACC_ADD};
+                    5'd13: fly = {4'd0, 4'd0, PRE_A, UNITY, ACC_SET, ACC_SET};
+                    5'd14: fly = {4'd2, 4'd8, PRE_ADD, 4'd1, ACC_ADD, ACC_ADD};
+                    5'd15: fly = {4'd4, 4'd6, PRE_ADD, 4'd0, ACC_ADD, ACC_ADD};
+                    5'd16: fly = {4'd3, 4'd9, PRE_SUB, 4'd3, ACC_SUB, ACC_ADD};
+                    5'd17: fly = {4'd5, 4'd7, PRE_SUB, 4'd2, ACC_ADD, ACC_SUB};
+                    5'd18: fly = {4'd0, 4'd0, PRE_A, UNITY, ACC_SET, ACC_SET};
+                    5'd19: fly = {4'd2, 4'd8, PRE_ADD, 4'd0, ACC_ADD, ACC_ADD};
+                    5'd20: fly = {4'd4, 4'd6, PRE_ADD, 4'd1, ACC_ADD, ACC_ADD};
+                    5'd21: fly = {4'd3, 4'd9, PRE_SUB, 4'd2, ACC_SUB, ACC_ADD};
+                    5'd22: fly = {4'd5, 4'd7, PRE_SUB, 4'd3, ACC_SUB, ACC_ADD};
+                    default: fly = '0;
+                endcase
+            end
+            default: begin
+                fly = '0;
+            end
+        endcase
+    end
+
+    assign {fly_a, fly_b, fly_pre, fly_coef, fly_acc_real, fly_acc_imag} = fly;
+
+    // Output groups. The first output of a butterfly takes fewer steps
+    // than the others, and a twiddle or window output takes two.
+    logic [4:0] group_step;
+
+    always_comb begin
+        case (shape)
+            SHAPE_RADIX4: begin
+                group_step = issue_step + 5'd2;
+                term_dest = 3'(group_step / 5'd4);
+                term_last = (group_step % 5'd4) == 5'd3;
+            end
+            SHAPE_RADIX3: begin
+                group_step = issue_step + 5'd4;
+                term_dest = 3'(group_step / 5'd6);
+                term_last = (group_step % 5'd6) == 5'd5;
+            end
+            SHAPE_RADIX5: begin
+                group_step = issue_step + 5'd2;
+                term_dest = 3'(group_step / 5'd5);
+                term_last = (group_step % 5'd5) == 5'd4;
+            end
+            default: begin
+                group_step = issue_step;
+                term_dest = {1'b0, issue_step[2:1]};
+                term_last = issue_step[0];
+            end
+        endcase
+    end
+
+    // Window step s folds operand 1, 2, 4 or 7 with window value 0, 1, 4
+    // or 5 on the real lane, and the operand four codes further with window
+    // value 2, 3, 6 or 7 on the imaginary lane. A twiddle step s multiplies
+    // operand s by coefficient s on the real lane and s ^ 1 on the
+    // imaginary lane.
+    logic [3:0] fold_a;
+
+    always_comb begin
+        case (issue_step[1:0])
+            2'd0:    fold_a = 4'd1;
+            2'd1:    fold_a = 4'd2;
+            2'd2:    fold_a = 4'd4;
+            default: fold_a = 4'd7;
+        endcase
+    end
+
+    always_comb begin
+        for (int part = 0; part < 2; part++) begin
+            term_a[part] = 4'd0;
+            term_b[part] = 4'd0;
+            term_pre[part] = PRE_A;
+            term_acc[part] = ACC_SET;
+            term_coef[part] = 4'd0;
+        end
+        case (shape)
+            SHAPE_WINDOW: begin
+                term_a[0] = fold_a;
+                term_a[1] = fold_a ^ 4'd4;
+                term_coef[0] = {1'b0, issue_step[1], 1'b0, issue_step[0]};
+                term_coef[1] = {1'b0, issue_step[1], 1'b1, issue_step[0]};
+                if (issue_step[0]) begin
+                    term_acc[0] = ACC_SUB;
+                    term_acc[1] = ACC_SUB;
+                end else begin
+                    term_acc[0] = issue_step[1] ? ACC_SET : ACC_NEG;
+                    term_acc[1] = issue_step[1] ? ACC_NEG : ACC_SET;
+                end
+            end
+            SHAPE_PRE, SHAPE_POST: begin
+                term_a[0] = {1'b0, issue_step[2:0]};
+                term_a[1] = {1'b0, issue_step[2:0]};
+                term_coef[0] = {1'b0, issue_step[2:0]};
+                term_coef[1] = {1'b0, issue_step[2:1], ~issue_step[0]};
+                term_acc[0] = issue_step[0] ? ACC_SUB : ACC_SET;
+                if (shape == SHAPE_PRE) begin
+                    term_acc[1] = issue_step[0] ? ACC_ADD : ACC_SET;
+                end else begin
+                    term_acc[1] = issue_step[0] ? ACC_SUB : ACC_NEG;
+                end
+            end
+            default: begin
+                term_a[0] = fly_a;
+                term_a[1] = fly_a ^ 4'd1;
+                term_b[0] = fly_b;
+                term_b[1] = fly_b ^ 4'd1;
+                term_pre[0] = fly_pre;
+                term_pre[1] = fly_pre;
+                term_coef[0] = fly_coef;
+                term_coef[1] = fly_coef;
+                term_acc[0] = fly_acc_real;
+                term_acc[1] = fly_acc_imag;
+            end
+        endcase
+    end
 
     // ========================================================================
     // Round control
@@ -588,12 +687,8 @@ module mdct #(
     end
 
     always_ff @(posedge clk) begin
-        if (walk_go & data_wanted & pcm_source) begin
-            pcm_addr <= pcm_base + pcm_offset;
-        end
-        if (walk_go & coef_wanted) begin
-            win_addr <= coef_address;
-        end
+        pcm_addr <= pcm_base + pcm_offset;
+        win_addr <= coef_address;
     end
 
     // ========================================================================
@@ -864,19 +959,38 @@ module mdct #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (issue_left != 6'd0) begin
-            for (int lane = 0; lane < 2 * PAIRS; lane++) begin
-                lane_pre[2*lane +: 2] <= term_pre[lane % 2];
-                lane_acc[2*lane +: 2] <= term_acc[lane % 2];
-                lane_last[lane] <= term_last;
-                lane_shift[6*lane +: 6] <= pass_shift;
-                lane_tag[12*lane +: 12] <= {lane_kind[lane % 2], dest_value[lane / 2][lane % 2][1:0], 1'b0,
-                                            ~post_pass, dest_value[lane / 2][lane % 2][7:2]};
-                lane_a[24*lane +: 24] <= data[lane / 2][slot_a[lane][3:1]][24*slot_a[lane][0] +: 24];
-                lane_b[24*lane +: 24] <= data[lane / 2][slot_b[lane][3:1]][24*slot_b[lane][0] +: 24];
-                lane_coef[16*lane +: 16] <= coef_value[lane];
+    // Operand a comes from words 0 to 3 and operand b from words 2 to 4,
+    // and b is not read under PRE_A. The commands change freely between
+    // issues, because the lane array reads them only with lane_valid.
+    logic [47:0] word_a [LANES];
+    logic [47:0] word_b [LANES];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            word_a[lane] = '0;
+            word_b[lane] = '0;
+            if (lane < 2 * PAIRS) begin
+                word_a[lane] = data[lane / 2][{1'b0, slot_a[lane][2:1]}];
+                case (slot_b[lane][3:1])
+                    3'd2:    word_b[lane] = data[lane / 2][2];
+                    3'd3:    word_b[lane] = data[lane / 2][3];
+                    default: word_b[lane] = data[lane / 2][4];
+                endcase
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < 2 * PAIRS; lane++) begin
+            lane_pre[2*lane +: 2] <= term_pre[lane % 2];
+            lane_acc[2*lane +: 2] <= term_acc[lane % 2];
+            lane_last[lane] <= term_last;
+            lane_shift[6*lane +: 6] <= pass_shift;
+            lane_tag[12*lane +: 12] <= {lane_kind[lane % 2], dest_value[lane / 2][lane % 2][1:0], 1'b0,
+                                        ~post_pass, dest_value[lane / 2][lane % 2][7:2]};
+            lane_a[24*lane +: 24] <= slot_a[lane][0] ? word_a[lane][47:24] : word_a[lane][23:0];
+            lane_b[24*lane +: 24] <= slot_b[lane][0] ? word_b[lane][47:24] : word_b[lane][23:0];
+            lane_coef[16*lane +: 16] <= coef_value[lane];
         end
     end
 
@@ -887,10 +1001,10 @@ module mdct #(
     logic        pending [LANES];
     logic [1:0]  pending_bank [LANES];
     logic [7:0]  pending_address [LANES];
-    logic [47:0] pending_data [LANES];
+    logic [23:0] pending_data [LANES];
     logic [1:0]  pending_mask [LANES];
     logic [LANES-1:0] granted;
-    logic [23:0] partner_data [LANES];
+    logic [47:0] write_data [LANES];
 
     always_comb begin
         pending_any = 1'b0;
@@ -911,7 +1025,10 @@ module mdct #(
             pending_any = pending_any | pending[lane];
             granted[lane] = pending[lane] & bank_granted[pending_bank[lane]]
                           & (grant_lane[pending_bank[lane]] == LANE_BITS'(lane));
-            partner_data[lane] = res_data[24*((lane + 1) % LANES) +: 24];
+            write_data[lane] = {pending_data[lane], pending_data[lane]};
+            if (pending_mask[lane] == 2'b11) begin
+                write_data[lane][47:24] = pending_data[(lane + 1) % LANES];
+            end
         end
     end
 
@@ -933,20 +1050,16 @@ module mdct #(
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
+            // The imaginary lane keeps its result too, for the full word
+            // that its real lane writes.
+            if (res_valid[lane]) begin
+                pending_data[lane] <= res_data[24*lane +: 24];
+            end
             if (res_valid[lane] & (res_tag[12*lane+10 +: 2] != KIND_NONE)) begin
                 case (res_tag[12*lane+10 +: 2])
-                    KIND_FULL: begin
-                        pending_data[lane] <= {partner_data[lane], res_data[24*lane +: 24]};
-                        pending_mask[lane] <= 2'b11;
-                    end
-                    KIND_LOW: begin
-                        pending_data[lane] <= {24'd0, res_data[24*lane +: 24]};
-                        pending_mask[lane] <= 2'b01;
-                    end
-                    default: begin
-                        pending_data[lane] <= {res_data[24*lane +: 24], 24'd0};
-                        pending_mask[lane] <= 2'b10;
-                    end
+                    KIND_FULL: pending_mask[lane] <= 2'b11;
+                    KIND_LOW:  pending_mask[lane] <= 2'b01;
+                    default:   pending_mask[lane] <= 2'b10;
                 endcase
                 pending_bank[lane] <= res_tag[12*lane+8 +: 2];
                 pending_address[lane] <= res_tag[12*lane +: 8];
@@ -983,11 +1096,11 @@ module mdct #(
         for (int bank = 0; bank < 4; bank++) begin
             if (bank_granted[bank]) begin
                 bank_addr[8*bank +: 8] <= pending_address[grant_lane[bank]];
-                bank_wdata[48*bank +: 48] <= pending_data[grant_lane[bank]];
-                bank_wmask[2*bank +: 2] <= pending_mask[grant_lane[bank]];
-            end else if (bank_read[bank]) begin
+            end else begin
                 bank_addr[8*bank +: 8] <= {2'b01, data_index[7:2]};
             end
+            bank_wdata[48*bank +: 48] <= write_data[grant_lane[bank]];
+            bank_wmask[2*bank +: 2] <= pending_mask[grant_lane[bank]];
         end
     end
 

@@ -63,31 +63,38 @@ module rate_loop (
     logic        level_take;
     logic [1:0]  level_word;
     logic [23:0] value_even;
+    logic [23:0] value;
     logic [23:0] value_odd;
     logic        peak_valid;
     logic        peak_first;
     logic        peak_last;
     logic [23:0] abs_even;
     logic [23:0] abs_odd;
-    logic [23:0] peak;
-    logic [23:0] pair_peak;
+    logic [23:0] magnitude;
+    logic [8:0]  peak;
     logic        peak_done;
     logic [5:0]  block;
-    logic [4:0]  peak_msb;
-    logic [3:0]  peak_fraction;
-    logic [8:0]  level;
+    logic [4:0]  magnitude_msb;
+    logic [3:0]  magnitude_fraction;
+    logic [8:0]  magnitude_level;
+    logic        level_write;
     logic [8:0]  level_low;
 
     assign level_index = step - 10'd3;
     assign level_take = (phase == LEVELS) & (step >= 10'd3) & (step < 10'd243);
     assign level_word = level_index[1:0];
-    assign value_even = bank_rdata[48 * level_word +: 24];
+    assign value_even = (phase == QUANT) ? value : bank_rdata[48 * level_word +: 24];
     assign value_odd = bank_rdata[48 * level_word + 24 +: 24];
-    assign pair_peak = (abs_even > abs_odd) ? abs_even : abs_odd;
+    assign abs_even = value_even[23] ? (~value_even + 24'd1) : value_even;
+    assign abs_odd = value_odd[23] ? (~value_odd + 24'd1) : value_odd;
 
+    // The larger magnitude of a pair, or the quantizer input in QUANT
     always_ff @(posedge clk) begin
-        abs_even <= value_even[23] ? (~value_even + 24'd1) : value_even;
-        abs_odd <= value_odd[23] ? (~value_odd + 24'd1) : value_odd;
+        if ((phase != QUANT) & (abs_odd > abs_even)) begin
+            magnitude <= abs_odd;
+        end else begin
+            magnitude <= abs_even;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -102,9 +109,11 @@ module rate_loop (
             peak_first <= level_word == 2'd0;
             peak_last <= level_word == 2'd3;
             peak_done <= peak_valid & peak_last;
+            // The level grows with the magnitude, so the block peak is kept
+            // as a level.
             if (peak_valid) begin
-                if (peak_first | (pair_peak > peak)) begin
-                    peak <= pair_peak;
+                if (peak_first | (magnitude_level > peak)) begin
+                    peak <= magnitude_level;
                 end
             end
         end
@@ -112,28 +121,28 @@ module rate_loop (
 
     // leading one and the four bits below it
     always_comb begin
-        peak_msb = '0;
-        peak_fraction = '0;
+        magnitude_msb = '0;
+        magnitude_fraction = '0;
         for (int bit_index = 0; bit_index < 24; bit_index++) begin
-            if (peak[bit_index]) begin
-                peak_msb = bit_index[4:0];
+            if (magnitude[bit_index]) begin
+                magnitude_msb = bit_index[4:0];
                 for (int below = 0; below < 4; below++) begin
                     if (bit_index > below) begin
-                        peak_fraction[3 - below] = peak[bit_index - below - 1];
+                        magnitude_fraction[3 - below] = magnitude[bit_index - below - 1];
                     end else begin
-                        peak_fraction[3 - below] = 1'b0;
+                        magnitude_fraction[3 - below] = 1'b0;
                     end
                 end
             end
         end
     end
 
+    assign magnitude_level = (magnitude == '0) ? 9'd0 : {magnitude_msb + 5'd1, magnitude_fraction};
+    assign level_write = peak_done & block[0];
+
     always_ff @(posedge clk) begin
-        if (peak_done) begin
-            level <= (peak == '0) ? 9'd0 : {peak_msb + 5'd1, peak_fraction};
-        end
         if (peak_done & ~block[0]) begin
-            level_low <= (peak == '0) ? 9'd0 : {peak_msb + 5'd1, peak_fraction};
+            level_low <= peak;
         end
     end
 
@@ -166,24 +175,13 @@ module rate_loop (
     logic [9:0]  clip_even;
     logic [9:0]  clip_odd;
     logic [15:0] estimate;
-    logic        clip_valid;
 
     assign candidate2 = {gain + ((8'd1 << bisect_bit) - 8'd1), 1'b0};
     assign excess_even = {2'b00, qspec_rdata[8:0]} - {2'b00, candidate2};
     assign excess_odd = {2'b00, qspec_rdata[24:16]} - {2'b00, candidate2};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            clip_valid <= 1'b0;
-        end else begin
-            clip_valid <= (phase == BISECT) & read_valid[2];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        clip_even <= excess_even[10] ? 10'd0 : excess_even[9:0];
-        clip_odd <= excess_odd[10] ? 10'd0 : excess_odd[9:0];
-    end
+    assign clip_even = excess_even[10] ? 10'd0 : excess_even[9:0];
+    assign clip_odd = excess_odd[10] ? 10'd0 : excess_odd[9:0];
 
     // ========================================================================
     // Quantizer
@@ -191,21 +189,20 @@ module rate_loop (
 
     logic [15:0] mantissa;
     logic [4:0]  exponent;
-    logic [45:0] offset;
     logic [8:0]  value_index;
     logic        value_take;
-    logic [23:0] value;
     logic        q1_valid;
     logic        q1_negative;
-    logic [23:0] q1_magnitude;
+    logic [39:0] q1_product;
     logic        q2_valid;
     logic        q2_negative;
-    logic [39:0] q2_product;
+    logic [28:0] q2_product;
+    logic [28:0] q2_shifted;
     logic        q3_valid;
     logic        q3_negative;
-    logic [45:0] q2_sum;
-    logic [34:0] q3_sum;
-    logic [34:0] q3_scaled;
+    logic        q3_high;
+    logic [18:0] q3_low;
+    logic [19:0] q3_scaled;
     logic        q4_valid;
     logic        q4_negative;
     logic [8:0]  q4_index;
@@ -218,9 +215,12 @@ module rate_loop (
     assign value_index = level_index[8:0];
     assign value_take = (phase == QUANT) & (step >= 10'd3) & (step < 10'd483);
     assign value = bank_rdata[48 * value_index[2:1] + 24 * value_index[0] +: 24];
-    assign offset = 46'd3 << (6'd12 + {1'b0, exponent});
-    assign q2_sum = {6'd0, q2_product} + offset;
-    assign q3_scaled = q3_sum >> exponent;
+    // The rounding offset 3 << (12 + exponent) has no bits below the shift,
+    // so it is added after the shift as 6.
+    assign q1_product = magnitude * mantissa;
+    assign exponent = gain[7:3];
+    assign q2_shifted = q2_product >> exponent;
+    assign q3_scaled = {1'b0, q3_low} + 20'd6;
     assign q4_value = q4_negative ? (~{1'b0, q4_magnitude} + 16'd1) : {1'b0, q4_magnitude};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -249,13 +249,13 @@ module rate_loop (
 
     always_ff @(posedge clk) begin
         q1_negative <= value[23];
-        q1_magnitude <= value[23] ? (~value + 24'd1) : value;
         q2_negative <= q1_negative;
-        q2_product <= q1_magnitude * mantissa;
+        q2_product <= q1_product[39:11];
         q3_negative <= q2_negative;
-        q3_sum <= q2_sum[45:11];
+        q3_high <= q2_shifted[28:19] != '0;
+        q3_low <= q2_shifted[18:0];
         q4_negative <= q3_negative;
-        q4_magnitude <= (q3_scaled[34:4] > 31'd32767) ? 15'd32767 : q3_scaled[18:4];
+        q4_magnitude <= (q3_high | q3_scaled[19]) ? 15'd32767 : q3_scaled[18:4];
         q4_residual <= q3_scaled[3];
         q4_fraction <= q3_scaled[3:0];
         if (q4_valid & ~q4_index[0]) begin
@@ -267,8 +267,10 @@ module rate_loop (
     logic [8:0]  residual_count;
     logic [31:0] residual_word;
     logic        residual_pending;
-    logic [31:0] residual_pending_word;
-    logic [3:0]  residual_pending_slot;
+    logic        residual_last;
+    logic        residual_direct;
+    logic [3:0]  residual_slot;
+    logic [31:0] residual_data;
     logic [12:0] noise_sum;
     logic [8:0]  noise_count;
     logic [12:0] run_sum;
@@ -276,12 +278,18 @@ module rate_loop (
     logic        q4_nonzero;
     logic        q_write;
     logic        residual_write;
+    logic        noise_take;
 
-    // Quantized values are written in pairs on the odd index, so a full
-    // residual word waits for the next even one.
+    // Quantized values are written in pairs on the odd index. A residual
+    // word that fills on an odd index is held in residual_word for one cycle
+    // and written on the even index that follows.
     assign q4_nonzero = q4_magnitude != '0;
     assign q_write = q4_valid & q4_index[0];
-    assign residual_write = residual_pending & ~q_write;
+    assign residual_last = q4_valid & q4_nonzero & (residual_count[4:0] == 5'd31);
+    assign residual_direct = residual_last & ~q4_index[0];
+    assign residual_write = residual_direct | residual_pending;
+    assign residual_slot = residual_count[8:5] - {3'd0, residual_pending};
+    assign residual_data = {residual_word[31] | (residual_last & q4_residual), residual_word[30:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -299,14 +307,9 @@ module rate_loop (
             run_sum <= '0;
             run_count <= '0;
         end else begin
-            if (residual_write) begin
-                residual_pending <= 1'b0;
-            end
+            residual_pending <= residual_last & q4_index[0];
             if (q4_valid & q4_nonzero) begin
                 residual_count <= residual_count + 9'd1;
-                if (residual_count[4:0] == 5'd31) begin
-                    residual_pending <= 1'b1;
-                end
                 noise_sum <= noise_sum + run_sum;
                 noise_count <= noise_count + run_count;
                 run_sum <= '0;
@@ -315,20 +318,21 @@ module rate_loop (
                 run_sum <= run_sum + {9'd0, q4_fraction};
                 run_count <= run_count + 9'd1;
             end
+            if (noise_take) begin
+                noise_sum <= noise_sum - {3'd0, noise_count, 1'b0};
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (phase == GAIN) begin
             residual_word <= '0;
+        end else if (residual_last) begin
+            residual_word <= q4_index[0] ? {q4_residual, residual_word[30:0]} : 32'd0;
         end else if (q4_valid & q4_nonzero) begin
-            if (residual_count[4:0] == 5'd31) begin
-                residual_pending_word <= residual_word | ({31'd0, q4_residual} << 31);
-                residual_pending_slot <= residual_count[8:5];
-                residual_word <= '0;
-            end else begin
-                residual_word <= residual_word | ({31'd0, q4_residual} << residual_count[4:0]);
-            end
+            residual_word <= (residual_pending ? 32'd0 : residual_word) | ({31'd0, q4_residual} << residual_count[4:0]);
+        end else if (residual_pending) begin
+            residual_word <= '0;
         end
     end
 
@@ -344,13 +348,20 @@ module rate_loop (
     logic [15:0] fetch_b;
     logic [14:0] fetch_or;
     logic [3:0]  fetch_levels;
-    logic [33:0] fifo_data [4];
+    logic [1:0]  fetch_top_a;
+    logic [1:0]  fetch_top_b;
+    logic [1:0]  fetch_nonzero;
+    logic [4:0]  fetch_low_sum;
+    logic [3:0]  fetch_class;
+    logic [13:0] fifo_data [3];
     logic [1:0]  fifo_read;
     logic [1:0]  fifo_write;
     logic [2:0]  fifo_count;
     logic        fifo_push;
 
-    assign fetch_issue = (phase == COUNT) & (fetch_tuple < 8'd240) & (fetch_reserved < 3'd4);
+    // A tuple holds its place from the read until its last symbol, and a
+    // place freed in a cycle can be taken in the same cycle.
+    assign fetch_issue = (phase == COUNT) & (fetch_tuple < 8'd240) & (fetch_reserved < 3'd3 + {2'd0, tuple_pop});
     assign fifo_push = (phase == COUNT) & read_valid[2];
     assign fetch_a = qspec_rdata[15] ? (~qspec_rdata[15:0] + 16'd1) : qspec_rdata[15:0];
     assign fetch_b = qspec_rdata[31] ? (~qspec_rdata[31:16] + 16'd1) : qspec_rdata[31:16];
@@ -365,16 +376,23 @@ module rate_loop (
         end
     end
 
+    // Only the symbol fields of a tuple are queued, the magnitudes are not.
+    assign fetch_top_a = fetch_a[fetch_levels +: 2];
+    assign fetch_top_b = fetch_b[fetch_levels +: 2];
+    assign fetch_nonzero = {1'b0, fetch_a[14:0] != '0} + {1'b0, fetch_b[14:0] != '0};
+    assign fetch_low_sum = {1'b0, fetch_a[3:0]} + {1'b0, fetch_b[3:0]};
+    assign fetch_class = ((fetch_or[14:4] != '0) | fetch_low_sum[4]) ? 4'd15 : fetch_low_sum[3:0];
+
     always_ff @(posedge clk) begin
         if (fifo_push) begin
-            fifo_data[fifo_write] <= {fetch_levels, fetch_b[14:0], fetch_a[14:0]};
+            fifo_data[fifo_write] <= {fetch_levels, fetch_top_b, fetch_top_a, fetch_nonzero, fetch_class};
         end
     end
 
     // current tuple
     logic        tuple_valid;
-    logic [14:0] tuple_a;
-    logic [14:0] tuple_b;
+    logic [1:0]  tuple_top_a;
+    logic [1:0]  tuple_top_b;
     logic [3:0]  tuple_levels;
     logic [3:0]  tuple_level;
     logic [7:0]  tuple_index;
@@ -384,22 +402,15 @@ module rate_loop (
     logic [5:0]  weighted;
     logic [6:0]  state;
     logic [4:0]  symbol;
-    logic [1:0]  backward_count;
     logic [1:0]  tuple_nonzero;
-    logic [15:0] tuple_sum;
     logic [3:0]  tuple_class;
-    logic [1:0]  shifted_a;
-    logic [1:0]  shifted_b;
     logic [10:0] entry;
 
     assign symbol_last = tuple_level == tuple_levels;
     assign weighted = {1'b0, context_m1, 1'b0} + {2'b00, context_m2};
-    assign shifted_a = tuple_a[tuple_levels +: 2];
-    assign shifted_b = tuple_b[tuple_levels +: 2];
-    assign tuple_nonzero = {1'b0, tuple_a != '0} + {1'b0, tuple_b != '0};
-    assign tuple_sum = {1'b0, tuple_a} + {1'b0, tuple_b};
-    assign tuple_class = (tuple_sum > 16'd15) ? 4'd15 : tuple_sum[3:0];
-    assign tuple_pop = (fifo_count != '0) & (~tuple_valid | symbol_last);
+    assign tuple_valid = fifo_count != '0;
+    assign tuple_pop = tuple_valid & symbol_last;
+    assign {tuple_levels, tuple_top_b, tuple_top_a, tuple_nonzero, tuple_class} = fifo_data[fifo_read];
 
     always_comb begin
         if (tuple_level == '0) begin
@@ -410,11 +421,9 @@ module rate_loop (
             state = 7'd63 + {3'd0, tuple_level};
         end
         if (symbol_last) begin
-            symbol = {1'b0, shifted_b[1:0], shifted_a[1:0]};
-            backward_count = tuple_nonzero;
+            symbol = {1'b0, tuple_top_b, tuple_top_a};
         end else begin
             symbol = 5'd16;
-            backward_count = 2'd2;
         end
     end
 
@@ -427,7 +436,6 @@ module rate_loop (
             fifo_read <= '0;
             fifo_write <= '0;
             fifo_count <= '0;
-            tuple_valid <= 1'b0;
             tuple_index <= '0;
             tuple_level <= '0;
             context_m1 <= '0;
@@ -438,7 +446,6 @@ module rate_loop (
             fifo_read <= '0;
             fifo_write <= '0;
             fifo_count <= '0;
-            tuple_valid <= 1'b0;
             tuple_index <= '0;
             tuple_level <= '0;
             context_m1 <= '0;
@@ -449,10 +456,10 @@ module rate_loop (
             end
             fetch_reserved <= fetch_reserved + {2'd0, fetch_issue} - {2'd0, tuple_pop};
             if (fifo_push) begin
-                fifo_write <= fifo_write + 2'd1;
+                fifo_write <= (fifo_write == 2'd2) ? 2'd0 : fifo_write + 2'd1;
             end
             if (tuple_pop) begin
-                fifo_read <= fifo_read + 2'd1;
+                fifo_read <= (fifo_read == 2'd2) ? 2'd0 : fifo_read + 2'd1;
             end
             fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, tuple_pop};
             if (tuple_valid & symbol_last) begin
@@ -461,19 +468,10 @@ module rate_loop (
                 context_m1 <= tuple_class;
             end
             if (tuple_pop) begin
-                tuple_valid <= 1'b1;
                 tuple_level <= '0;
-            end else if (tuple_valid & symbol_last) begin
-                tuple_valid <= 1'b0;
             end else if (tuple_valid) begin
                 tuple_level <= tuple_level + 4'd1;
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (tuple_pop) begin
-            {tuple_levels, tuple_b, tuple_a} <= fifo_data[fifo_read];
         end
     end
 
@@ -484,24 +482,24 @@ module rate_loop (
     logic [2:0]  cost_valid;
     logic [1:0]  cost_lane [3];
     logic [2:0]  cost_last;
-    logic [1:0]  cost_backward [3];
     logic [1:0]  cost_nonzero [3];
     logic [2:0]  cost_escape;
     logic [7:0]  cost_tuple;
     logic [15:0] cost;
-    logic [19:0] cost_sum;
-    logic [12:0] backward_sum;
+    logic [20:0] cost_sum;
     logic [8:0]  nonzero_sum;
     logic        escape_seen;
+    logic [1:0]  cost_backward;
     logic        prefix_valid;
-    logic [7:0]  prefix_tuple;
     logic [20:0] prefix_bits;
-    logic [20:0] total_bits;
+    logic        over_budget;
     logic [8:0]  residual_total;
     logic        count_busy;
 
     assign cost = bits_rdata[16 * cost_lane[2] +: 16];
-    assign prefix_bits = {5'd0, cost_sum[19:4]} + {20'd0, cost_sum[3:0] != '0} + {8'd0, backward_sum};
+    assign cost_backward = cost_last[2] ? cost_nonzero[2] : 2'd2;
+    // backward bits are added in sixteenths, so one sum gives the rounded total
+    assign prefix_bits = {4'd0, cost_sum[20:4]} + {20'd0, cost_sum[3:0] != '0};
     assign count_busy = (fetch_tuple != 8'd240) | (fetch_reserved != '0) | tuple_valid | (cost_valid != '0) | prefix_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -515,13 +513,11 @@ module rate_loop (
     always_ff @(posedge clk) begin
         cost_lane[0] <= entry[1:0];
         cost_last[0] <= symbol_last;
-        cost_backward[0] <= backward_count;
         cost_nonzero[0] <= tuple_nonzero;
         cost_escape[0] <= tuple_levels != '0;
         for (int stage = 1; stage < 3; stage++) begin
             cost_lane[stage] <= cost_lane[stage - 1];
             cost_last[stage] <= cost_last[stage - 1];
-            cost_backward[stage] <= cost_backward[stage - 1];
             cost_nonzero[stage] <= cost_nonzero[stage - 1];
             cost_escape[stage] <= cost_escape[stage - 1];
         end
@@ -530,44 +526,39 @@ module rate_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cost_sum <= '0;
-            backward_sum <= '0;
             nonzero_sum <= '0;
             escape_seen <= 1'b0;
             prefix_valid <= 1'b0;
-            prefix_tuple <= '0;
             cost_tuple <= '0;
-            total_bits <= '0;
+            over_budget <= 1'b0;
             lastnz <= '0;
             residual_total <= '0;
             lsb_mode <= 1'b0;
         end else if (phase == GAIN) begin
             cost_sum <= '0;
-            backward_sum <= '0;
             nonzero_sum <= '0;
             escape_seen <= 1'b0;
             prefix_valid <= 1'b0;
             cost_tuple <= '0;
-            total_bits <= '0;
+            over_budget <= 1'b0;
             lastnz <= '0;
             residual_total <= '0;
             lsb_mode <= 1'b0;
         end else begin
             prefix_valid <= 1'b0;
             if (cost_valid[2]) begin
-                cost_sum <= cost_sum + {4'd0, cost};
-                backward_sum <= backward_sum + {11'd0, cost_backward[2]};
+                cost_sum <= cost_sum + {5'd0, cost} + {15'd0, cost_backward, 4'd0};
                 if (cost_last[2]) begin
                     nonzero_sum <= nonzero_sum + {7'd0, cost_nonzero[2]};
                     escape_seen <= escape_seen | cost_escape[2];
                     prefix_valid <= cost_nonzero[2] != '0;
-                    prefix_tuple <= cost_tuple + 8'd1;
                     cost_tuple <= cost_tuple + 8'd1;
                 end
             end
             if (prefix_valid) begin
-                total_bits <= prefix_bits;
+                over_budget <= prefix_bits > {9'd0, budget};
                 if (prefix_bits <= {9'd0, budget}) begin
-                    lastnz <= prefix_tuple;
+                    lastnz <= cost_tuple;
                     residual_total <= nonzero_sum;
                     lsb_mode <= escape_seen;
                 end
@@ -580,13 +571,10 @@ module rate_loop (
     // ========================================================================
 
     logic [2:0]  noise_step;
-    logic [2:0]  noise_try;
-    logic [11:0] noise_product;
 
-    assign noise_try = noise_level | noise_step;
-    assign noise_product = ({12{noise_try[0]}} & {3'd0, noise_count})
-                         + ({12{noise_try[1]}} & {2'd0, noise_count, 1'b0})
-                         + ({12{noise_try[2]}} & {1'd0, noise_count, 2'b00});
+    // The level is found by seven trial subtractions of twice the count from
+    // the noise sum.
+    assign noise_take = (phase == NOISE) & (noise_count != '0) & ({3'd0, noise_count, 1'b0} <= noise_sum);
 
     // ========================================================================
     // Sequence
@@ -612,7 +600,6 @@ module rate_loop (
             noise_level <= '0;
             noise_step <= '0;
             mantissa <= '0;
-            exponent <= '0;
         end else begin
             done <= 1'b0;
             coder_start <= 1'b0;
@@ -638,7 +625,7 @@ module rate_loop (
                     end
                 end
                 BISECT: begin
-                    if (clip_valid) begin
+                    if (read_valid[2]) begin
                         estimate <= estimate + {6'd0, clip_even} + {6'd0, clip_odd};
                     end
                     if (step == 10'd35) begin
@@ -656,7 +643,6 @@ module rate_loop (
                 GAIN: begin
                     if (step == 10'd3) begin
                         mantissa <= bits_rdata[16 * gain[1:0] +: 16];
-                        exponent <= gain[7:3];
                         phase <= QUANT;
                         step <= '0;
                     end
@@ -680,22 +666,22 @@ module rate_loop (
                     end
                 end
                 DECIDE: begin
-                    if ((total_bits > {9'd0, budget}) & ~requantized & (gain != 8'd255)) begin
+                    if (over_budget & ~requantized & (gain != 8'd255)) begin
                         gain <= gain + 8'd1;
                         requantized <= 1'b1;
                         phase <= GAIN;
                     end else begin
                         phase <= NOISE;
                         noise_level <= '0;
-                        noise_step <= 3'd4;
+                        noise_step <= 3'd7;
                     end
                     step <= '0;
                 end
                 NOISE: begin
-                    if ((noise_count != '0) & ({noise_product, 1'b0} <= noise_sum)) begin
-                        noise_level <= noise_try;
+                    if (noise_take) begin
+                        noise_level <= noise_level + 3'd1;
                     end
-                    noise_step <= noise_step >> 1;
+                    noise_step <= noise_step - 3'd1;
                     if (noise_step == 3'd1) begin
                         phase <= LAUNCH;
                         coder_start <= 1'b1;
@@ -753,11 +739,11 @@ module rate_loop (
         qspec_we = 1'b0;
         qspec_addr = '0;
         qspec_wdata = '0;
-        if (level_store) begin
+        if (level_write) begin
             qspec_en = 1'b1;
             qspec_we = 1'b1;
-            qspec_addr = {3'd0, block[5:1]} - 8'd1;
-            qspec_wdata = {7'd0, level, 7'd0, level_low};
+            qspec_addr = {3'd0, block[5:1]};
+            qspec_wdata = {7'd0, peak, 7'd0, level_low};
         end else if ((phase == BISECT) & (step < 10'd30)) begin
             qspec_en = 1'b1;
             qspec_addr = step[7:0];
@@ -769,8 +755,8 @@ module rate_loop (
         end else if (residual_write) begin
             qspec_en = 1'b1;
             qspec_we = 1'b1;
-            qspec_addr = 8'd240 + {4'd0, residual_pending_slot};
-            qspec_wdata = residual_pending_word;
+            qspec_addr = 8'd240 + {4'd0, residual_slot};
+            qspec_wdata = residual_data;
         end else if ((phase == FLUSH) & (step == 10'd1) & (residual_count[4:0] != '0)) begin
             qspec_en = 1'b1;
             qspec_we = 1'b1;
@@ -779,7 +765,7 @@ module rate_loop (
         end else if (fetch_issue) begin
             qspec_en = 1'b1;
             qspec_addr = fetch_tuple;
-        end else if ((phase == NOISE) & (noise_step == 3'd4)) begin
+        end else if ((phase == NOISE) & (noise_step == 3'd7)) begin
             qspec_en = 1'b1;
             qspec_we = 1'b1;
             qspec_addr = 8'd255;

@@ -93,14 +93,8 @@ module scalar_unit (
         end
     end
 
-    // log2 mantissa in [2^15, 2^16)
-    always_comb begin
-        if (exponent <= 6'd15) begin
-            normal = operand[15:0] << (6'd15 - exponent);
-        end else begin
-            normal = 16'(operand >> (exponent - 6'd15));
-        end
-    end
+    // log2 mantissa in [2^15, 2^16), one right shift for either side of 15
+    assign normal = 16'({operand, 15'd0} >> exponent);
 
     assign square = remainder[15:0] * remainder[15:0];
     assign square_top = square[31:15];

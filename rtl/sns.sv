@@ -159,17 +159,9 @@ module sns #(
     logic        fifo_pop;
 
     // result pipeline
-    logic        res_first_valid;
-    logic [11:0] res_first_tag;
-    logic [47:0] pair_low;
-    logic [47:0] pair_high;
     logic        sum_valid;
     logic [11:0] sum_tag;
     logic [47:0] lane_sum;
-    logic        term_valid;
-    logic [5:0]  term_band;
-    logic [47:0] term_energy;
-    logic [47:0] term_scaled;
     logic [47:0] down_sum;
     logic [47:0] down_carry;
     logic [31:0] best_distance;
@@ -242,7 +234,7 @@ module sns #(
                 case (count[2:0])
                     3'd0, 3'd1: issue_freq_addr = BOOK1_BASE + {3'b000, index_a, count[0]};
                     3'd2, 3'd3: issue_freq_addr = BOOK1_BASE + 9'd64 + {3'b000, index_b, count[0]};
-                    default:    issue_freq_addr = BOOK2_BASE + {2'b00, index_s, count[0]};
+                    default:    issue_freq_addr = BOOK2_BASE + {2'b00, index_s, count[1]};
                 endcase
             end
             default: begin
@@ -341,7 +333,7 @@ module sns #(
                         end
                     end
                     P_QUANT: begin
-                        if (count == 8'd5) begin
+                        if (count == 8'd7) begin
                             phase <= P_SHAPE;
                             count <= '0;
                             group <= '0;
@@ -401,15 +393,22 @@ module sns #(
         end
     end
 
+    // A write follows its result by one cycle, so the write data is the
+    // result word of the cycle before. Both bank pairs take it, and only the
+    // written pair has its write enable asserted.
+    logic [95:0] write_data;
+
+    assign bank_wdata = {write_data, write_data};
+
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 4; bank++) begin
             if (res_valid[0] & (res_tag[11:9] == K_GAIN) & (res_tag[0] == bank[1])) begin
                 bank_addr[bank*8 +: 8] <= {2'b00, res_tag[6:1]};
-                bank_wdata[bank*48 +: 48] <= bank[0] ? res_data[95:48] : res_data[47:0];
             end else begin
                 bank_addr[bank*8 +: 8] <= {2'b00, group[6:1]};
             end
         end
+        write_data <= res_data[95:0];
         freq_addr <= issue_freq_addr;
         bits_addr <= GAIN_BASE + {3'b000, gain_head[7:2]};
     end
@@ -481,8 +480,11 @@ module sns #(
             book1_value[lane] = freq_rdata[lane*16 +: 16];
             book2_value[lane] = {{6{freq_rdata[(cmd_index[0] ? 32 : 0) + lane*8 + 7]}},
                                  freq_rdata[(cmd_index[0] ? 32 : 0) + lane*8 +: 8], 2'b00};
-            if (cmd_kind == K_VQ1) begin
+            // the residual takes stage 1 off, the quantizer adds stage 2 back
+            if ((cmd_kind == K_VQ1) | (cmd_kind == K_SUBTRACT)) begin
                 difference[lane] = sf_lane[lane] - book1_value[lane];
+            end else if (cmd_kind == K_SET) begin
+                difference[lane] = sf_lane[lane] + book2_value[lane];
             end else begin
                 difference[lane] = sf_lane[lane] - book2_value[lane];
             end
@@ -609,29 +611,28 @@ module sns #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            res_first_valid <= 1'b0;
             sum_valid <= 1'b0;
         end else begin
-            res_first_valid <= res_valid[0] & ((res_tag[11:9] == K_ENERGY) | (res_tag[11:9] == K_VQ1)
-                                               | (res_tag[11:9] == K_VQ2));
-            sum_valid <= res_first_valid;
+            sum_valid <= res_valid[0] & ((res_tag[11:9] == K_ENERGY) | (res_tag[11:9] == K_VQ1)
+                                         | (res_tag[11:9] == K_VQ2));
         end
     end
 
     always_ff @(posedge clk) begin
-        res_first_tag <= res_tag[11:0];
-        pair_low <= res_acc[47:0] + res_acc[95:48];
-        pair_high <= res_acc[143:96] + res_acc[191:144];
-        sum_tag <= res_first_tag;
-        lane_sum <= pair_low + pair_high;
+        sum_tag <= res_tag[11:0];
+        lane_sum <= res_acc[47:0] + res_acc[95:48] + res_acc[143:96] + res_acc[191:144];
     end
 
     // ========================================================================
     // Energies to down-sampled sums
     // ========================================================================
 
-    logic energy_valid;
-    logic four_times;
+    logic        energy_valid;
+    logic        four_times;
+    logic        term_valid;
+    logic [5:0]  term_band;
+    logic [47:0] term_energy;
+    logic [47:0] term_scaled;
 
     assign energy_valid = sum_valid & (sum_tag[11:9] == K_ENERGY);
     assign four_times = (sum_tag[0] ^ sum_tag[1]) | (sum_tag[5:0] == 6'd0) | (sum_tag[5:0] == 6'd63);
@@ -650,14 +651,10 @@ module sns #(
         term_scaled <= four_times ? {lane_sum[45:0], 2'b00} : lane_sum + {lane_sum[46:0], 1'b0};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fifo_push <= 1'b0;
-        end else begin
-            fifo_push <= term_valid & (((term_band[1:0] == 2'd0) & (term_band != 6'd0))
-                                       | (term_band == 6'd63));
-        end
-    end
+    // the sum of a finished group goes straight into the queue
+    assign fifo_push = term_valid & (((term_band[1:0] == 2'd0) & (term_band != 6'd0))
+                                     | (term_band == 6'd63));
+    assign fifo_value = (term_band[1:0] == 2'd0) ? down_sum + term_energy : down_sum + term_scaled;
 
     always_ff @(posedge clk) begin
         if (start) begin
@@ -665,11 +662,9 @@ module sns #(
         end else if (term_valid) begin
             case (term_band[1:0])
                 2'd0: begin
-                    fifo_value <= down_sum + term_energy;
                     down_sum <= down_carry + term_scaled;
                 end
                 2'd3: begin
-                    fifo_value <= down_sum + term_scaled;
                     down_sum <= down_sum + term_scaled;
                     down_carry <= term_energy;
                 end
@@ -725,10 +720,12 @@ module sns #(
         if (fifo_push) begin
             fifo[fifo_write] <= fifo_value;
         end
-        if (fifo_pop) begin
-            sc_x <= fifo[fifo_read];
-        end
     end
+
+    // The popped entry can't be refilled before the scalar unit takes it
+    // with sc_start, so the operand is read from the queue itself, one place
+    // behind the read pointer.
+    assign sc_x = fifo[~fifo_read];
 
     assign sc_op = 2'd1;
     assign sc_y = '0;
@@ -759,7 +756,11 @@ module sns #(
             log_max <= '0;
             tilt_total <= 18'd3840;
         end else if (log_busy & sc_done) begin
-            sf[log_count[3:0]] <= sc_result[15:0];
+            // the 16 logarithms shift in at the tail and end in band order
+            for (int n = 0; n < 15; n++) begin
+                sf[n] <= sf[n+1];
+            end
+            sf[15] <= sc_result[15:0];
             if ($signed(sc_result[15:0]) > log_max) begin
                 log_max <= sc_result[15:0];
             end
@@ -776,18 +777,11 @@ module sns #(
                 sf[15] <= clamped;
             end
         end else if ((cmd_kind == K_SUBTRACT) | (cmd_kind == K_SET)) begin
-            if (cmd_index[2]) begin
-                for (int n = 0; n < 8; n++) begin
-                    sf[{cmd_index[0], n[2:0]}] <= sf[{cmd_index[0], n[2:0]}]
-                        + {{6{freq_rdata[n*8+7]}}, freq_rdata[n*8 +: 8], 2'b00};
-                end
-            end else begin
-                for (int lane = 0; lane < 4; lane++) begin
-                    if (cmd_kind == K_SUBTRACT) begin
-                        sf[{cmd_index[1:0], lane[1:0]}] <= sf[{cmd_index[1:0], lane[1:0]}] - book1_value[lane];
-                    end else begin
-                        sf[{cmd_index[1:0], lane[1:0]}] <= book1_value[lane];
-                    end
+            for (int lane = 0; lane < 4; lane++) begin
+                if ((cmd_kind == K_SET) & ~cmd_index[2]) begin
+                    sf[{cmd_index[1:0], lane[1:0]}] <= book1_value[lane];
+                end else begin
+                    sf[{cmd_index[1:0], lane[1:0]}] <= difference[lane];
                 end
             end
         end else if ((cmd_kind == K_INTERP) & cmd_index[0]) begin

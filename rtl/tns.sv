@@ -267,12 +267,15 @@ module tns #(
         end
     end
 
-    // The lane results of a group hold for nine cycles, so the write data is
-    // taken from them directly in the cycle after the result.
-    always_comb begin
-        for (int bank = 0; bank < 4; bank++) begin
-            bank_wdata[bank*48 +: 48] = bank[0] ? res_data[95:48] : res_data[47:0];
-        end
+    // A write follows its result by one cycle, so the write data is the
+    // result word of the cycle before. Both bank pairs take it, and only the
+    // written pair has its write enable asserted.
+    logic [95:0] write_data;
+
+    assign bank_wdata = {write_data, write_data};
+
+    always_ff @(posedge clk) begin
+        write_data <= res_data[95:0];
     end
 
     // ========================================================================
@@ -281,10 +284,8 @@ module tns #(
 
     logic [2:0]  desc_kind [4];
     logic        desc_filter [4];
-    logic [3:0]  desc_lag [4];
-    logic [5:0]  desc_step [4];
-    logic [5:0]  desc_group [4];
-    logic [3:0]  desc_tap [4];
+    logic [5:0]  desc_position [4];
+    logic [3:0]  desc_offset [4];
     logic        desc_zero [4];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -302,17 +303,19 @@ module tns #(
 
     always_ff @(posedge clk) begin
         desc_filter[0] <= lane_filter;
-        desc_lag[0] <= lag;
-        desc_step[0] <= step;
-        desc_group[0] <= group;
-        desc_tap[0] <= tap;
+        // correlation carries its step and lag, filtering its group and tap
+        if (lane_phase == L_FILTER) begin
+            desc_position[0] <= group;
+            desc_offset[0] <= tap;
+        end else begin
+            desc_position[0] <= step;
+            desc_offset[0] <= lag;
+        end
         desc_zero[0] <= issue_zero;
         for (int stage = 1; stage < 4; stage++) begin
             desc_filter[stage] <= desc_filter[stage-1];
-            desc_lag[stage] <= desc_lag[stage-1];
-            desc_step[stage] <= desc_step[stage-1];
-            desc_group[stage] <= desc_group[stage-1];
-            desc_tap[stage] <= desc_tap[stage-1];
+            desc_position[stage] <= desc_position[stage-1];
+            desc_offset[stage] <= desc_offset[stage-1];
             desc_zero[stage] <= desc_zero[stage-1];
         end
     end
@@ -327,22 +330,25 @@ module tns #(
 
     assign cmd_kind = desc_kind[3];
     assign cmd_filter = desc_filter[3];
-    assign cmd_lag = desc_lag[3];
-    assign cmd_step = desc_step[3];
-    assign cmd_group = desc_group[3];
-    assign cmd_tap = desc_tap[3];
+    assign cmd_lag = desc_offset[3];
+    assign cmd_step = desc_position[3];
+    assign cmd_group = desc_position[3];
+    assign cmd_tap = desc_offset[3];
     assign cmd_zero = desc_zero[3];
 
     // ========================================================================
     // Window and lane commands
     // ========================================================================
 
-    // Correlation: the window is the pair in held (lower) and the read data
-    // (upper). Filtering: the held word is the upper address.
+    // The held word and the read data form a ring of 16 values. Every lane
+    // reads the ring at one common rotation plus its lane number, so a single
+    // rotator serves all four lanes. Filtering counts from eight values
+    // further round, where the held word is the upper address.
     logic [191:0] held;
     logic [191:0] fresh;
-    logic [383:0] window;
-    logic [4:0]   window_index [4];
+    logic [3:0]   rotation;
+    logic [23:0]  ring [16];
+    logic [23:0]  coarse [7];
     logic [23:0]  window_value [4];
     logic [23:0]  anchor_value [4];
     logic [15:0]  tap_coef;
@@ -352,19 +358,25 @@ module tns #(
     logic [3:0]  tap_shift;
 
     assign fresh = cmd_zero ? 192'd0 : bank_rdata;
-    assign window = (cmd_kind == K_CORR) ? {fresh, held} : {held, fresh};
 
     always_comb begin
+        if (cmd_kind == K_CORR) begin
+            rotation = {~cmd_step[0], 2'b00} + cmd_lag;
+        end else begin
+            rotation = {~cmd_group[0], 2'b00} - cmd_tap;
+        end
+        for (int n = 0; n < 8; n++) begin
+            ring[n] = held[n*24 +: 24];
+            ring[n+8] = fresh[n*24 +: 24];
+        end
+        for (int n = 0; n < 7; n++) begin
+            coarse[n] = ring[4'(n) + {rotation[3:2], 2'b00}];
+        end
         for (int lane = 0; lane < 4; lane++) begin
-            if (cmd_kind == K_CORR) begin
-                window_index[lane] = {2'b00, ~cmd_step[0], lane[1:0]} + {1'b0, cmd_lag};
-            end else begin
-                window_index[lane] = 5'd8 + {2'b00, ~cmd_group[0], lane[1:0]} - {1'b0, cmd_tap};
-            end
-            window_value[lane] = window[window_index[lane][3:0]*24 +: 24];
+            window_value[lane] = coarse[3'(lane) + {1'b0, rotation[1:0]}];
             anchor_value[lane] = held[(~cmd_step[0] ? 96 : 0) + lane*24 +: 24];
         end
-        tap_coef = (cmd_tap == 4'd0) ? (16'd1 << tap_shift) : taps[cmd_tap];
+        tap_coef = (cmd_tap == 4'd0) ? (16'd1 << tap_shift) : taps[1];
     end
 
     assign quad = (cmd_filter ? 7'd95 : 7'd55) - {1'b0, cmd_group};
@@ -435,10 +447,6 @@ module tns #(
     // Correlation results
     // ========================================================================
 
-    logic        pair_valid;
-    logic [4:0]  pair_tag;
-    logic [47:0] pair_low;
-    logic [47:0] pair_high;
     logic        corr_valid;
     logic [4:0]  corr_tag;
     logic [47:0] corr_sum;
@@ -465,13 +473,11 @@ module tns #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_valid <= 1'b0;
             corr_valid <= 1'b0;
             norm_valid <= 1'b0;
             corr_ready <= '0;
         end else begin
-            pair_valid <= res_valid[0] & (res_tag[11:9] == K_CORR);
-            corr_valid <= pair_valid;
+            corr_valid <= res_valid[0] & (res_tag[11:9] == K_CORR);
             norm_valid <= corr_valid;
             if (start) begin
                 corr_ready <= '0;
@@ -482,11 +488,8 @@ module tns #(
     end
 
     always_ff @(posedge clk) begin
-        pair_tag <= res_tag[4:0];
-        pair_low <= res_acc[47:0] + res_acc[95:48];
-        pair_high <= res_acc[143:96] + res_acc[191:144];
-        corr_tag <= pair_tag;
-        corr_sum <= pair_low + pair_high;
+        corr_tag <= res_tag[4:0];
+        corr_sum <= res_acc[47:0] + res_acc[95:48] + res_acc[143:96] + res_acc[191:144];
         norm_tag <= corr_tag;
         norm_value <= corr_sum;
         if (corr_valid & (corr_tag[3:0] == 4'd0)) begin
@@ -524,6 +527,7 @@ module tns #(
     localparam logic [4:0] E_EXCESS = 5'd16;
     localparam logic [4:0] E_TAPS = 5'd17;
     localparam logic [4:0] E_DECIDE = 5'd18;
+    localparam logic [4:0] E_SCAN = 5'd19;
 
     localparam logic [1:0] M_SUM = 2'd0;
     localparam logic [1:0] M_PRED = 2'd1;
@@ -545,7 +549,7 @@ module tns #(
     logic signed [23:0] stage [1:8];
     logic signed [27:0] error;
     logic signed [24:0] error_update;
-    logic signed [47:0] mac_sum;
+    logic signed [42:0] mac_sum;
     logic signed [23:0] mac_rounded;
     logic signed [15:0] refl;
     logic signed [24:0] divide_x;
@@ -646,7 +650,8 @@ module tns #(
         round_index <= prod_index;
         product_round <= 25'((product + 40'sd16384) >>> 15);
         if (prod_valid & (prod_dest == M_SUM)) begin
-            mac_sum <= prod_first ? 48'(product) : mac_sum + 48'(product);
+            // eight products of at most 2^38 fit 43 bits
+            mac_sum <= prod_first ? 43'(product) : mac_sum + 43'(product);
         end
     end
 
@@ -665,6 +670,7 @@ module tns #(
     logic signed [29:0] gain_left;
     logic signed [29:0] gain_right;
     logic signed [29:0] error_triple;
+    logic signed [23:0] stage_pick;
     logic [23:0] stage_magnitude;
     logic [23:0] stage_or;
     logic [4:0]  stage_length;
@@ -673,12 +679,11 @@ module tns #(
     assign gain_left = 30'(rn[engine_filter][0]) <<< 1;
     assign gain_right = 30'(error) + (30'(error) <<< 1);
 
+    // the step-up vector is scanned one value a cycle for its largest length
+    assign stage_pick = stage[index + 4'd1];
+    assign stage_magnitude = stage_pick[23] ? (24'd0 - stage_pick) : stage_pick;
+
     always_comb begin
-        stage_or = '0;
-        for (int n = 1; n < 9; n++) begin
-            stage_magnitude = stage[n][23] ? (24'd0 - stage[n]) : stage[n];
-            stage_or = stage_or | stage_magnitude;
-        end
         stage_length = '0;
         for (int position = 0; position < 24; position++) begin
             if (stage_or[position]) begin
@@ -692,8 +697,8 @@ module tns #(
     logic               mac_fits;
     logic [4:0]         coef_slot;
 
-    assign tap_rounded = 25'((26'(stage[index + 4'd1]) + (26'sd1 <<< excess)) >>> (excess + 4'd1));
-    assign mac_scaled = (mac_sum + 48'sd2048) >>> 12;
+    assign tap_rounded = 25'((26'(stage_pick) + (26'sd1 <<< excess)) >>> (excess + 4'd1));
+    assign mac_scaled = (48'(mac_sum) + 48'sd2048) >>> 12;
     assign mac_fits = (&mac_scaled[47:23]) | ~(|mac_scaled[47:23]);
     assign coef_slot = {~engine_filter, 3'd0} + {1'b0, 4'd8 - order};
 
@@ -832,6 +837,13 @@ module tns #(
                     E_HOLD: begin
                         // filter 0 keeps its taps until its pass has ended
                         if (~engine_filter | filter0_done) begin
+                            index <= '0;
+                            engine <= E_SCAN;
+                        end
+                    end
+                    E_SCAN: begin
+                        index <= index + 4'd1;
+                        if (index == 4'd7) begin
                             engine <= E_EXCESS;
                         end
                     end
@@ -893,11 +905,13 @@ module tns #(
             E_GAIN: begin
                 error_triple <= gain_right;
             end
+            E_SCAN: begin
+                stage_or <= ((index == 4'd0) ? 24'd0 : stage_or) | stage_magnitude;
+            end
             E_EXCESS: begin
                 excess <= (stage_length > 5'd15) ? 4'(stage_length - 5'd15) : 4'd0;
             end
             E_TAPS: begin
-                taps[index + 4'd1] <= tap_rounded[15:0];
                 if (index == 4'd7) begin
                     tap_shift <= 4'd14 - excess;
                 end
@@ -905,6 +919,15 @@ module tns #(
             default: begin
             end
         endcase
+
+        // The taps enter at the top and rotate once per filter tap, so the
+        // head always holds the coefficient of the next command.
+        if ((engine == E_TAPS) | ((cmd_kind == K_FILTER) & (cmd_tap != 4'd0))) begin
+            for (int n = 1; n < 8; n++) begin
+                taps[n] <= taps[n+1];
+            end
+            taps[8] <= (engine == E_TAPS) ? tap_rounded[15:0] : taps[1];
+        end
 
         if (round_valid) begin
             case (round_dest)

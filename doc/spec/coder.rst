@@ -103,11 +103,11 @@ termination overhead of section 4.7.1.
 4.8.4 Coder timing
 ~~~~~~~~~~~~~~~~~~
 
-The coder reads up to four tuples ahead from ``u_qspec_ram``, forms one
+The coder reads up to three tuples ahead from ``u_qspec_ram``, forms one
 symbol and its state a cycle, reads the context lookup and then the
 frequency word of the symbol, and places cumulative frequency and frequency
-in an eight-entry symbol queue. The interval update takes one symbol a cycle
-from a register at the head of the queue. The bytes that it shifts out are
+in a seven-entry symbol queue. The interval update takes one symbol a cycle
+from the head of the queue. The bytes that it shifts out are
 registered once and pass through a four-entry queue to the carry stage,
 which sends at most one byte a cycle. The update waits while the byte queue
 has fewer than two free entries, which happens when a run of pending bytes

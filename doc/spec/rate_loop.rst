@@ -136,8 +136,8 @@ Pass                   Cycles              Work
 Block levels           250                 one bank word (two values) a cycle
 Bisection              8 x 36              two stored levels a cycle
 Quantization           500                 one value a cycle through the multiplier
-Bit count              n + 60              one symbol a cycle, four tuples read ahead
-Noise level, start     5                   three comparison steps
+Bit count              n + 60              one symbol a cycle, three tuples read ahead
+Noise level, start     9                   seven trial subtractions
 =====================  ==================  ==============================================
 
 Quantization and bit count run once more after a requantization. A 400-byte

@@ -149,12 +149,12 @@ listed in the following table with their cycles at four lanes.
 =============================================  =======  ================================
 Pass                                           Cycles   Resources
 =============================================  =======  ================================
-Band energies, sums and their LOG2             227      banks, lanes, scalar unit
+Band energies, sums and their LOG2             225      banks, lanes, scalar unit
 Noise floor, pre-emphasis, mean removal        48       registers
 Stage-1 search                                 141      u_freq_ram, lanes
 Residual                                       4        u_freq_ram
 Stage-2 search                                 269      u_freq_ram, lanes
-Quantized scale factors                        6        u_freq_ram
+Quantized scale factors                        8        u_freq_ram
 Interpolation, gain application, write-back    202      banks, u_bits_ram, lanes
 =============================================  =======  ================================
 

@@ -133,17 +133,17 @@ Pass                                  Cycles          Resources
 ====================================  ==============  ==========================
 Autocorrelation, filter 0             1 to 370        banks, lanes
 Autocorrelation, filter 1             370 to 739      banks, lanes
-Recursion and step-up, filter 0       383 to 840      engine, scalar unit,
+Recursion and step-up, filter 0       382 to 847      engine, scalar unit,
                                                       u_bits_ram
-Filtering, filter 0                   841 to 1,214    banks, lanes
-Recursion and step-up, filter 1       841 to 1,288    engine, scalar unit,
+Filtering, filter 0                   848 to 1,221    banks, lanes
+Recursion and step-up, filter 1       848 to 1,295    engine, scalar unit,
                                                       u_bits_ram
-Taps, filter 1                        1,289 to 1,298  engine
-Filtering, filter 1                   1,299 to 1,674  banks, lanes
+Taps, filter 1                        1,296 to 1,313  engine
+Filtering, filter 1                   1,314 to 1,689  banks, lanes
 ====================================  ==============  ==========================
 
 The taps of filter 1 replace those of filter 0 only once the filtering of
-filter 0 has ended. The unit takes 1,674 cycles when filter 1 is active and
-1,301 cycles otherwise, against the budget of 2,200. The lower bank address
+filter 0 has ended. The unit takes 1,689 cycles when filter 1 is active and
+1,316 cycles otherwise, against the budget of 2,200. The lower bank address
 of each pair is read at the second tap of a group, because the write-back of
 the group two places back takes the first tap's cycle.
