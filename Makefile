@@ -30,6 +30,8 @@ include tools/synth.mk
 include tools/eq.mk
 include tools/place_check.mk
 include tools/pnr.mk
+include tools/fourstate.mk
+include tools/scan.mk
 
 # ============================================================================
 # Flow
@@ -48,10 +50,24 @@ pnr-inputs: $(SYNTH_NETLIST)
 
 # Each step runs even when an earlier one failed, where it can, and the last
 # line counts them.
-TEST_STEPS := tables bench place place-check eq early layout-check macro-registers
+TEST_STEPS := tables bench fourstate place place-check eq early layout-check macro-registers scan-shift
 
 .PHONY: test-tables test-bench test-place test-place-check test-eq test-early test-layout-check \
-        test-macro-registers
+        test-macro-registers test-fourstate test-scan-shift test-targets
+
+# no control output is unknown after reset, and an RTL copy without one reset fails
+test-fourstate:
+	$(MAKE) fourstate
+	$(MAKE) fourstate-bad
+
+# every chain shifts back its pattern, and planted faults fail
+test-scan-shift:
+	$(MAKE) scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) scan-shift-bad SCAN_NETLIST=$(PLACED_NETLIST)
+
+# layout targets that sign-off does not measure, on the routed block
+test-targets:
+	python3 checks/targets.py --work $(BUILD)/flow
 
 # every table stays in its memory region, and a planted oversized table fails
 test-tables:

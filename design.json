@@ -60,18 +60,19 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config",
-      "+test=backpressure",
+      "+test=config +seed=2",
+      "+test=backpressure +seed=3",
       "+test=budget",
       "+test=signal",
-      "+test=core_reset",
-      "+test=link_reset",
-      "+test=both_resets",
-      "+test=min_reset",
+      "+test=core_reset +seed=4",
+      "+test=link_reset +seed=5",
+      "+test=both_resets +seed=6",
+      "+test=min_reset +seed=7",
       "+test=reset_sweep",
       "+test=idle",
-      "+test=malformed"
-    ]
+      "+test=malformed +seed=8"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/lc3e_model.py",

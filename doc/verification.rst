@@ -1,0 +1,335 @@
+..
+   ===========================================================================
+   verification.rst : top-level testbench and its runs
+   ===========================================================================
+
+############################
+OBERLIN-LC3E verification
+############################
+
+1 Testbench
+===========
+
+The top-level testbench ``lc3e_tb`` (``tb/lc3e_tb.sv``) drives ``lc3e``
+through its ports only and checks every beat that leaves it. It was written
+from the OBERLIN-LC3E interface and specification, not from the RTL. The
+expected output comes from the reference model through the stream test cases
+in ``tests/cases``, and from the interface's rules for the few status packets
+that the testbench builds itself. ``tb/axis_checks.sv`` holds the AXI4-Stream
+assertions of the output port.
+
+A run is chosen by plusargs and passes when its last line is ``BENCH PASS``.
+Any failed check prints a line that begins with ``BENCH FAIL`` and the run
+ends with a ``BENCH FAIL`` line. A failed assertion stops the simulation.
+
+1.1 Clocks and resets
+---------------------
+
+``clk_core`` runs at the period given by ``+period_ns`` (8.680 ns when it is
+not given) and ``clk_link`` at 31.25 ns. The link clock starts at a phase
+drawn from the seed, so the two clocks meet at a different alignment in
+every run. Both resets are active low and held from time 0. Every run but
+``min_reset`` releases them after 64 ``clk_core`` and 16 ``clk_link`` cycles.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. No beat on either
+port is judged before the power-on reset has been released, because a
+gate-level run starts from random state, but ``m_axis_tvalid`` must already
+be low from the 5th ``clk_link`` edge of the power-on reset.
+
+A reset pulse is applied at a falling edge of its own clock. A core reset
+lasts at least 29 ``clk_core`` cycles and never less than 250 ns (30 cycles
+at 8.333 ns), and a link reset at least 8 ``clk_link`` cycles, which is the
+interface's minimum of section 3.2.
+
+1.2 Stream input
+----------------
+
+The host model sends the beats of a case, or packets that the testbench
+builds, on ``s_axis``. Beats change after the falling edge of ``clk_core``
+and a beat counts as taken when ``s_axis_tvalid`` and ``s_axis_tready`` are
+both high at a rising edge. Idle cycles can be inserted before any beat with
+a given probability, and an idle cycle carries random ``tdata``, ``tuser``
+and ``tlast`` to show that the block ignores them.
+
+At a core reset the host stops where it is and keeps a random beat valid on
+the port for the whole reset. The first beat of the next host sequence is
+offered in the first cycle after ``core_rst_n`` rises. Around a link reset
+the host holds back the first and the last beat of PCM frames until 64
+``clk_link`` cycles after the release, because a frame that ends on the
+input while the hand-off is flushed is dropped and would shift the sample
+count of the model.
+
+1.3 Stream output
+-----------------
+
+``m_axis_tready`` follows one of three patterns: always high, random with a
+given percentage and occasional long low stretches, or held low. It is high
+during a link reset and in the first two cycles after it, so that the port
+is used in the first cycle after the reset ends. Every beat taken is stored,
+and at TLAST the packet is compared with the expected list.
+
+The expected list holds the packets of every case loaded in the run, in the
+order of the output file, and the bench-built status packets at their place.
+Each entry is tied to the input packet that causes it (a status packet to
+its configuration packet, a frame packet to its PCM frame) when the counts
+of the case agree. An entry is required, optional, matched or lost. A packet
+on ``m_axis`` must equal the next required entry, or a later one when only
+optional entries lie between, and those optional entries are then lost. A
+packet that equals none of them fails, and is named a repeat when it equals
+an entry already sent or lost.
+
+The comparison covers ``tuser``, ``tlast``, ``tkeep`` and every bit of
+``tdata`` except the fields that the interface marks as timing-dependent in
+its section 5.4, which are listed in the following table together with the
+fields that the testbench predicts itself.
+
+===========================  ==========================  ==================================================
+Field                        Packets                     Treatment
+===========================  ==========================  ==================================================
+header bits 15:0             frame packets               not compared, read as the frame's cycle count
+status words 4 to 6          statistics status           not compared, read as the stage cycle counts
+header bits 29:25            all packets                 compared with the testbench's own count per kind
+                                                         (channel 0, channel 1, status) since the last link
+                                                         reset, because the case files count from 0 in
+                                                         each case
+status word 1 bits 15:0,     status packets after a      not compared, because the frames dropped in a
+status word 3                link reset in the run       flush depend on timing
+===========================  ==========================  ==================================================
+
+Every header is also checked against the rules of section 5.1 of the
+interface: the sequence number, the channel bit of a status packet, a frame
+of 20 to 400 bytes, bits 11:8 of a status header at 0, and a byte count that
+equals the data beats and the ``tkeep`` of the last one.
+
+1.4 Resets
+----------
+
+The effect of each reset on the expected list is given in the following
+table. The rules follow the OBERLIN-LC3E interface, sections 3.2 and 7.
+
+===================  ===================================================================================
+Reset                Expected packets
+===================  ===================================================================================
+core_rst_n           Every entry not yet matched becomes optional. A packet whose first
+                     ``m_axis_tvalid`` is seen within 5 ``clk_core`` and 7 ``clk_link`` cycles of the
+                     fall may still be an old one and must finish with TLAST. Any later packet must
+                     belong to the sequence sent after the reset.
+link_rst_n           Every entry whose input packet was taken before the fall, or is taken until 64
+                     ``clk_link`` cycles after the release, becomes optional. The beats taken before the
+                     reset acts must be a prefix of an expected packet, which is then lost. The
+                     sequence counts restart at 0.
+both                 Both rules.
+===================  ===================================================================================
+
+The window of a core reset is the time until the reset acts (5 ``clk_core``
+cycles from the fall), the 3 ``clk_link`` cycles until the flush request is
+seen, the 3 cycles from a descriptor taken just before that to its first
+``m_axis_tvalid``, and one cycle in which the testbench sees that beat.
+
+Edges below are counted from the edge that samples the pin, which is the
+first. The port checks of the following table run in every cycle.
+
+======================================================  =================================================
+Check                                                   Rule of the interface, section 3.2
+======================================================  =================================================
+no beat taken on ``s_axis`` at the 5th and later        ``s_axis_tready`` is 0 from the 4th edge after
+``clk_core`` edges after ``core_rst_n`` falls, nor at   ``core_rst_n`` is sampled low until the 5th edge
+the first 5 edges after it rises                        after it is sampled high
+``m_axis_tvalid`` low at the 5th and later              ``m_axis_tvalid`` is 0 from the 4th edge after
+``clk_link`` edges after ``link_rst_n`` falls, and at   ``link_rst_n`` is sampled low until the flush
+the first 5 edges after it rises                        has ended
+======================================================  =================================================
+
+1.5 Output assertions
+---------------------
+
+``axis_checks`` holds the concurrent assertions of the following table on
+``m_axis``, disabled while ``link_rst_n`` is low.
+
+=====================  ==========================================================================
+Assertion              Rule
+=====================  ==========================================================================
+valid_held             a beat offered and not taken is offered again in the next cycle
+beat_stable            ``tdata``, ``tkeep``, ``tuser`` and ``tlast`` of such a beat do not change
+keep_full              ``tkeep`` is 1111 on every beat but the last
+keep_contiguous        ``tkeep`` of the last beat is 0001, 0011, 0111 or 1111
+zero_outside_keep      bytes outside ``tkeep`` are 0
+idle_between           the cycle after a taken TLAST has ``tvalid`` low
+valid_known            ``tvalid`` is never unknown
+=====================  ==========================================================================
+
+1.6 Watchdog
+------------
+
+Every run ends with a failure when it has not finished after 6 ms of
+simulated time (``+watchdog_us`` changes it). Every wait for an output packet
+has its own limit, and a required packet that is still missing at the end of
+a run fails.
+
+2 Stimulus
+==========
+
+2.1 Cases
+---------
+
+Each case is a pair of files written by the reference model: ``stream_in.hex``
+with one input beat a line and ``stream_out.hex`` with the expected output
+beats. Both end with a line of F digits, and a file without it, or with a bad
+control digit, fails the run. ``boot`` starts from power-on and every other
+case except ``recovery`` from the state that ``boot`` leaves, with budgets of
+100 bytes. Before such a case the testbench sends budget packets of 100
+bytes when an earlier case left other budgets. ``recovery`` is the host
+sequence after a core reset: a one-beat PCM packet, the commit and two
+frames.
+
+2.2 Built packets
+-----------------
+
+The testbench builds the packets of the following table itself. The status
+it expects for each of them follows section 5.3 of the interface from its
+own record of the commit, the budgets, the dropped frames and the coded
+frames, which it takes from the last status packet of each case and clears
+at a core reset.
+
+=================================  ======================================================
+Packet                             Expected answer
+=================================  ======================================================
+byte budget of 100 bytes           status with code 0x00
+statistics request                 status with code 0x00 and 7 words
+byte budget of 19 or 401 bytes     status with code 0x04, budget unchanged
+operation 7                        status with code 0x01
+PCM frame of 100 or 481 beats      no frame, one more frame counted as dropped
+one-beat PCM packet                discarded after a core reset
+rest of a PCM frame after a core   discarded through its TLAST
+reset
+=================================  ======================================================
+
+3 Runs
+======
+
+The runs are listed in the following table with the review findings (R1 to
+R19 of the OBERLIN-LC3E design review) and the reset rules that each covers.
+All runs compare every packet on ``m_axis`` as in section 1.3.
+
+=============================  ========================================================================  ===============
+Plusargs                       Sequence and checks                                                       Covers
+=============================  ========================================================================  ===============
+``+test=workload``             ``boot`` and ``workload`` at full rate with ``m_axis_tready`` high.       R2, R4
+                               Prints the figures of section 4.
+``+test=config +seed=2``       ``boot`` and ``config`` with 10% idle input cycles: budgets, bad          R8, R18
+                               budget and operation codes, statistics, a table load and a second
+                               commit between frames.
+``+test=backpressure``         ``boot`` and ``pitched`` with 30% and 50% idle input cycles and           stream rules
+``+seed=3``                    ``m_axis_tready`` high 60% of the time, with low stretches of up to
+                               1,500 cycles.
+``+test=budget``               ``budget20``, then ``budget400`` with a statistics request after its      R5, R8
+                               second frame. Prints the longest frame of each.
+``+test=signal``               ``unvoiced`` (noise, silence, quiet noise) and ``pitched`` (tone at the   R1, R3
+                               longest lag, five frames in sequence).
+``+test=core_reset +seed=4``   Core reset in a table load of ``boot`` (then ``boot`` again), in a PCM    R11, R12, R13,
+                               frame, in a frame packet on ``m_axis``, in a frame packet held by         R15, R17, R19,
+                               ``m_axis_tready`` low for 60 us, between packets, and up to 150 cycles    core reset
+                               before a frame's first packet (the frame write). Each is followed by
+                               ``recovery``, whose first beat is offered in the first cycle after the
+                               release.
+``+test=link_reset +seed=5``   Link reset in the first status packet of ``workload``, in a frame         R11, link reset
+                               packet and under a packet that waits for ``m_axis_tready``, with the
+                               input running. The last two frames and a statistics status numbered
+                               from 0 must follow in full.
+``+test=both_resets +seed=6``  Both resets together in a frame packet, then a link reset followed by a   R11, both
+                               core reset three cycles later, each followed by ``recovery``.
+``+test=min_reset +seed=7``    Power-on reset, then core alone, link alone and both together, each at    R11, minimum
+                               its minimum length and at a random point of ``workload``.                 length
+``+test=reset_sweep``          Core reset at each of 96 ``clk_core`` cycles after a budget packet, then  R11, R16,
+                               link reset and both resets together at each of 32 ``clk_link`` cycles     transfer
+                               after one, so across the status write, the hand-off and every beat of     between the
+                               the status packet. Each is followed by a request that must be answered    clocks
+                               in full. Then link resets in the frame packets of ``budget20`` with the
+                               port slowed, and ``recovery``.
+``+test=idle``                 20,000 idle ``clk_core`` cycles before ``boot`` and again before          R10
+                               traffic, a status packet held for 2,000 ``clk_link`` cycles by
+                               ``m_axis_tready``, then ``workload``.
+``+test=malformed +seed=8``    Built wrong-length frames and bad packets of section 2.2 with their       R13, R19,
+                               status, the ``malformed`` case, then a core reset in a PCM frame after    resynchronization
+                               which the host ends the frame instead of sending the one-beat packet.
+=============================  ========================================================================  ===============
+
+The checks of section 1.4 act at every reset of every run.
+
+4 Figures
+=========
+
+The ``workload`` run prints the lines of the following table.
+
+====================================  =============================================================================
+Line                                  Value
+====================================  =============================================================================
+``FIGURE frame_cycles``               largest cycle count in the header of a frame packet
+``FIGURE frame_latency_ns``           longest time from the taken TLAST of a PCM frame to the TLAST of its channel 1
+                                      packet, over frames whose earlier frames had all started their channel 1
+                                      packet when the TLAST was taken (the encoder was idle)
+``FIGURE stage_mdct_cycles``          MDCT, from the statistics status of the case
+``FIGURE stage_sns_cycles``           SNS
+``FIGURE stage_tns_cycles``           TNS
+``FIGURE stage_ltpf_cycles``          LTPF
+``FIGURE stage_rate_coder_cycles``    rate loop with the coder
+``FIGURE stage_frame_cycles``         the channel frame of the statistics status
+====================================  =============================================================================
+
+The run fails when no frame packet, no measured frame or no statistics status
+gave its figure. Because PCM beats beyond the first 64 of a frame wait until
+the previous frame is coded, every frame of ``workload`` finds the encoder
+idle at its last beat while the encoder still works on eight frames in a row,
+so the run also gives the switching activity for power.
+
+5 Build
+=======
+
+The testbench is built with Verilator 5.046 from the project's root. The
+memory models of the PDK need ``FUNCTIONAL``, and the clock gate cell needs
+the PDK's primitive file beside its cell file:
+
+.. code-block:: sh
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+   verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 --top-module lc3e_tb \
+       -DFUNCTIONAL --timescale 1ns/1ps -o lc3e_tb \
+       tb/lc3e_tb.sv tb/axis_checks.sv rtl/*.sv \
+       $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+       $SRAM/RM_IHPSG13_1P_512x16_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+       $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+       $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+       $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+       $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v
+   obj_dir/lc3e_tb +test=workload +period_ns=8.680
+
+6 Checks seen failing
+=====================
+
+Every check was seen failing once. The checks of the testbench itself were
+run against a behavioral stand-in of the block that could be told to break
+one rule at a time, and the comparison and the file checks also against the
+RTL with corrupted case files. The failures seen are listed in the following
+table.
+
+=============================================  ==================================================================
+Bad input                                      Failure seen
+=============================================  ==================================================================
+one bit of a frame word flipped in an          ``packet 10 on m_axis differs from workload packet 5``, with the
+expected file                                  beat and the bits
+end mark missing from a case file              ``stream_in.hex line 963: no end mark or a bad control digit``
+case folder missing                            ``cannot read tests/cases/boot/stream_in.hex``
+``s_axis_tready`` high in a core reset         ``s_axis took a beat 5 cycles after core_rst_n fell``
+``m_axis_tvalid`` high in a link reset         ``m_axis_tvalid is high 5 cycles after link_rst_n fell``
+a frame packet sent twice                      ``packet 11 on m_axis repeats workload packet 6``
+queued packets kept over a core reset          ``packet 8 on m_axis differs from bench packet 5``
+one data bit of a frame flipped                ``packet 9 on m_axis differs from workload packet 5``
+``m_axis_tvalid`` dropped before the beat was  assertion ``valid_held``
+taken
+a frame packet never sent                      ``packet 10 on m_axis differs from workload packet 6``
+sequence numbers kept over a link reset        ``header 88101000 carries sequence 4, expected 0``
+``tkeep`` 1111 on a partial last word          ``m_axis packet of 61 beats, header 40ed0bb9 gives 237 bytes``
+dropped count one too high                     ``packet 0 on m_axis differs from boot packet 0``
+no idle cycle between two packets              assertion ``idle_between``
+a byte outside ``tkeep`` not 0                 assertion ``zero_outside_keep``
+=============================================  ==================================================================
