@@ -18,11 +18,14 @@ PNR_REPORTS   = $(PNR_WORK)/reports/ihp-sg13g2/lc3e/base
 PNR_PICTURE  ?= $(PNR_ROOT)/doc/layout.png
 SRAM_LEF_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-# A variant with a core derived again sets both areas, in microns.
+# The core comes from the netlist's cell area. A variant may set both
+# areas instead, in microns.
 PNR_CORE_AREA ?=
 PNR_DIE_AREA  ?=
 PNR_AREAS      = $(if $(PNR_CORE_AREA),CORE_AREA="$(PNR_CORE_AREA)" DIE_AREA="$(PNR_DIE_AREA)")
-PNR_AREA_ARGS  = $(if $(PNR_CORE_AREA),--core-area "$(PNR_CORE_AREA)" --die-area "$(PNR_DIE_AREA)")
+PNR_SIZES      = $(shell python3 $(PNR_ROOT)/flow/core_size.py --netlist $(PNR_RESULTS)/1_2_yosys.v --lef $(PNR_LEFS))
+PNR_AREA_ARGS  = --core-area "$(or $(PNR_CORE_AREA),$(wordlist 1,4,$(PNR_SIZES)))" \
+                 --die-area "$(or $(PNR_DIE_AREA),$(wordlist 5,8,$(PNR_SIZES)))"
 
 # The netlist comes from synthesis, so the flow's own synthesis outputs are
 # marked old (-o) and filled by copy. Steps rerun on content, by stage.py.
@@ -39,13 +42,15 @@ PNR_FLOORPLAN_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_ta
                       2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
 PNR_PLACE_STEPS     = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 PNR_GROUTE_STEPS    = 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc 4_1_cts 4_cts 5_1_grt
+PNR_ROUTE_STEPS     = 5_2_route 5_3_fillcell 5_route 5_route.sdc
+PNR_FINAL_STEPS     = 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report
 
 PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
            $(wildcard $(foreach m,1P_512x64 1P_512x32 1P_512x16 1P_256x48 1P_256x32 2P_256x32,\
              $(SRAM_LEF_DIR)/RM_IHPSG13_$(m)_c2_bm_bist.lef))
 
-.PHONY: floorplan place groute ir picture check-targets pnr-inputs
+.PHONY: floorplan place groute route final gds ir picture check-targets clock-report corner-timing pnr-inputs
 
 # ============================================================================
 # Stages
@@ -83,6 +88,21 @@ groute: place
 	  --congestion $(PNR_REPORTS)/congestion.rpt --lef $(PNR_LEFS) \
 	  --png $(PNR_REPORTS)/5_1_grt_congestion.png
 
+# Detailed route, antenna repair and fill cells.
+route: groute
+	$(PNR_STEPS) $(PNR_ROUTE_STEPS)
+
+# Extraction, the final database, DEF, netlist and parasitics.
+final: route
+	$(PNR_STEPS) $(PNR_FINAL_STEPS)
+
+# KLayout's deck reads block pins on the drawn metal datatype. Pin shapes
+# that the stream left on the pin datatype alone are copied there.
+gds: final
+	$(PNR_STEPS) gds
+	python3 $(PNR_ROOT)/flow/gds_pins.py $(PNR_RESULTS)/6_final.gds \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
 # Static drop after the clock tree, at the slow corner.
 ir: groute
 	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=5_1_ir_drop \
@@ -92,16 +112,63 @@ ir: groute
 # Checks and pictures
 # ============================================================================
 
+# Skew and insertion delay of each clock on the routed, extracted block,
+# one corner a session.
+PNR_LIB_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+PNR_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PNR_SRAMS     = $(patsubst $(SRAM_LEF_DIR)/%.lef,%,$(filter $(SRAM_LEF_DIR)/%,$(PNR_LEFS)))
+PNR_CORNER_LIBS_slow    = $(PNR_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $(foreach m,$(PNR_SRAMS),$(PNR_SRAM_LIBS)/$(m)_slow_1p08V_125C.lib)
+PNR_CORNER_LIBS_typical = $(PNR_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $(foreach m,$(PNR_SRAMS),$(PNR_SRAM_LIBS)/$(m)_typ_1p20V_25C.lib)
+PNR_CORNER_LIBS_fast    = $(PNR_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $(foreach m,$(PNR_SRAMS),$(PNR_SRAM_LIBS)/$(m)_fast_1p32V_m55C.lib)
+PNR_CLOCK_TABLE = $(PNR_REPORTS)/6_clock_skew.txt
+
+clock-report:
+	@test -s $(PNR_RESULTS)/6_final.odb -a -s $(PNR_RESULTS)/6_final.spef || { echo "pnr: no final database or SPEF"; exit 1; }
+	printf '%-8s %-9s %7s %9s %9s %9s %9s %9s %6s %9s\n' corner clock sinks \
+	  least_ns mean_ns most_ns skew_ns gated_ns srams sram_ns > $(PNR_CLOCK_TABLE).part
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(PNR_CORNER_LIBS_slow)";; typical) libs="$(PNR_CORNER_LIBS_typical)";; \
+	    fast) libs="$(PNR_CORNER_LIBS_fast)";; esac; \
+	  CLOCK_LEFS="$(PNR_LEFS)" CLOCK_LIBS="$$libs" CLOCK_ODB=$(PNR_RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(PNR_RESULTS)/6_final.spef CLOCK_SDC=$(PNR_ROOT)/flow/constraints/lc3e_cts.sdc \
+	  CLOCK_CORNER=$$corner CLOCK_TABLE=$(PNR_CLOCK_TABLE).part \
+	  $(PNR_EXE) -threads $(PNR_CORES) -exit $(PNR_ROOT)/flow/clock_report.tcl \
+	  > $(PNR_OBJECTS)/6_clock_$$corner.log 2>&1 || { tail -5 $(PNR_OBJECTS)/6_clock_$$corner.log; exit 1; }; \
+	done
+	mv $(PNR_CLOCK_TABLE).part $(PNR_CLOCK_TABLE)
+	cat $(PNR_CLOCK_TABLE)
+
+# Slack of the routed, extracted block by corner and mode.
+PNR_TIMING_TABLE = $(PNR_REPORTS)/6_corner_timing.txt
+
+corner-timing:
+	@test -s $(PNR_RESULTS)/6_final.odb -a -s $(PNR_RESULTS)/6_final.spef || { echo "pnr: no final database or SPEF"; exit 1; }
+	printf '%-8s %-6s %9s %10s %9s %10s\n' corner mode setup_ns setup_tns hold_ns hold_tns > $(PNR_TIMING_TABLE).part
+	for corner in slow typical fast; do for mode in func shift; do \
+	  case $$corner in slow) libs="$(PNR_CORNER_LIBS_slow)";; typical) libs="$(PNR_CORNER_LIBS_typical)";; \
+	    fast) libs="$(PNR_CORNER_LIBS_fast)";; esac; \
+	  CLOCK_LEFS="$(PNR_LEFS)" CLOCK_LIBS="$$libs" CLOCK_ODB=$(PNR_RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(PNR_RESULTS)/6_final.spef CLOCK_SDC=$(PNR_ROOT)/flow/constraints/lc3e_cts.sdc \
+	  CLOCK_CORNER=$$corner TIMING_MODE=$$mode CLOCK_TABLE=$(PNR_TIMING_TABLE).part \
+	  $(PNR_EXE) -threads $(PNR_CORES) -exit $(PNR_ROOT)/flow/corner_timing.tcl \
+	  > $(PNR_OBJECTS)/6_timing_$${corner}_$${mode}.log 2>&1 || { tail -5 $(PNR_OBJECTS)/6_timing_$${corner}_$${mode}.log; exit 1; }; \
+	done; done
+	mv $(PNR_TIMING_TABLE).part $(PNR_TIMING_TABLE)
+	cat $(PNR_TIMING_TABLE)
+
 check-targets:
 	python3 $(PNR_ROOT)/flow/check_targets.py --def $(PNR_RESULTS)/3_3_place_gp.def \
 	  --config $(PNR_CONFIG) $(PNR_AREA_ARGS) --lef $(PNR_LEFS)
 
-# The picture is drawn at twice its size and halved, so that standard cells
-# show and the file stays small.
+# The picture of the routed block is drawn at twice its size and halved,
+# so that standard cells show and the file stays small.
 picture:
-	rm -f $(PNR_OBJECTS)/3_3_place_gp.png
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_LEFS)" PICTURE_DEF=$(PNR_RESULTS)/3_3_place_gp.def \
-	  PICTURE_PNG=$(PNR_OBJECTS)/3_3_place_gp.png PICTURE_WIDTH=1200 \
+	rm -f $(PNR_OBJECTS)/6_final.png
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_LEFS)" PICTURE_DEF=$(PNR_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(PNR_OBJECTS)/6_final.png PICTURE_WIDTH=1200 \
 	  $(PNR_VIEWER) -threads $(PNR_CORES) -no_init -exit $(PNR_ROOT)/flow/picture.tcl > $(PNR_OBJECTS)/picture.log
-	@test -s $(PNR_OBJECTS)/3_3_place_gp.png || { echo "pnr: no picture written"; exit 1; }
-	python3 $(PNR_ROOT)/flow/shrink_png.py $(PNR_OBJECTS)/3_3_place_gp.png $(PNR_PICTURE)
+	@test -s $(PNR_OBJECTS)/6_final.png || { echo "pnr: no picture written"; exit 1; }
+	python3 $(PNR_ROOT)/flow/shrink_png.py $(PNR_OBJECTS)/6_final.png $(PNR_PICTURE)
