@@ -42,11 +42,18 @@ export SETUP_SLACK_MARGIN = 0.35
 # Floorplan
 # ============================================================================
 
-# Core of 6,330 sites by 536 rows (3,038.40 x 2,026.08 um, 1.50:1), sized
-# from the first synthesis, inside a margin of 42 sites and 6 rows (20.16
-# and 22.68 um) for the power ring.
-export DIE_AREA  = 0 0 3078.72 2071.44
-export CORE_AREA = 20.16 22.68 3058.56 2048.76
+# The core is sized from the netlist's cells, with the scan twins and tie
+# cells that the floorplan adds, and the macros at 56 %. It reads the flow's
+# copy of the netlist, so that every step of one run sees the same core.
+CORE_NETLIST = $(firstword $(wildcard $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/1_2_yosys.v) \
+                 $(SYNTH_NETLIST_FILES))
+CORE_LEFS    = $(or $(FLOW_HOME),$(abspath $(dir $(firstword $(MAKEFILE_LIST)))))/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+CORE_SIZES  := $(shell python3 $(FLOW_DIR)/core_size.py --netlist $(CORE_NETLIST) --lef $(CORE_LEFS))
+ifneq ($(words $(CORE_SIZES)),8)
+  $(error core_size.py gave no core for $(CORE_NETLIST))
+endif
+export CORE_AREA ?= $(wordlist 1,4,$(CORE_SIZES))
+export DIE_AREA  ?= $(wordlist 5,8,$(CORE_SIZES))
 
 export MAKE_TRACKS   = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -88,3 +95,19 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_ARGS             = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                               -max_skew 0.2
+
+# Port budgets follow the tree, so repair waits for the hook, which reads
+# the constraints again with the tree built and also repairs shift hold.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export POST_CTS_SDC           = $(FLOW_DIR)/constraints/lc3e_cts.sdc
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# Decap cells break rule M1.b of the kit's deck, so rows are filled with
+# plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -96,7 +96,40 @@ def main():
     write_png(args.png, args.width, height, pixels)
     total = sum(overflow for _, _, _, overflow in cells)
     print(f"congestion_map: {len(cells)} gcells over capacity, {total} tracks in all, worst {worst}")
+    try:
+        regions = channel_regions(design, lef)
+    except (KeyError, ValueError) as error:
+        print(f"congestion_map: cannot find the macro channels: {error!r}")
+        return 2
+    for name, box in regions:
+        inside = [cell for cell in cells if contains(box, cell[0])]
+        print(f"  {name:<22} {len(inside):6d} gcells {sum(cell[3] for cell in inside):7d} tracks over")
     return 0
+
+
+def contains(box, cell):
+    x = (cell[0] + cell[2]) / 2
+    y = (cell[1] + cell[3]) / 2
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def channel_regions(design, lef):
+    boxes = {}
+    for name, component in design["components"].items():
+        master = lef.get(component["master"])
+        if master and master["class"] == "BLOCK":
+            boxes[re.split(r"[./]", name.lstrip("\\"))[0]] = macro_box(design, lef, name)[0]
+    upper_left, upper_right = boxes["u_spec_ram0"], boxes["u_spec_ram1"]
+    lower_left = boxes["u_spec_ram2"]
+    lower_buffer, upper_buffer = boxes["u_fbuf_ram1"], boxes["u_fbuf_ram0"]
+    dbu = design["dbu"]
+    die_east = design["die"][2] / dbu
+    core_east = max(box[2] for box in boxes.values())
+    return [
+        ("spectrum channel", (upper_left[2], lower_left[1], upper_right[0], upper_left[3])),
+        ("frame buffer channel", (upper_buffer[0], lower_buffer[3], core_east, upper_buffer[1])),
+        ("east margin", (core_east, 0.0, die_east, design["die"][3] / dbu)),
+    ]
 
 
 if __name__ == "__main__":

@@ -37,13 +37,26 @@ STEPS = {
     "3_place.sdc": ("copy", ["2_floorplan.sdc"], ["3_place.sdc"]),
     "4_1_cts": ("cts", ["3_place.odb", "3_place.sdc"], ["4_1_cts.odb", "4_cts.sdc"]),
     "4_cts": ("copy", ["4_1_cts.odb"], ["4_cts.odb"]),
-    "5_1_grt": ("grt", ["4_cts.odb", "4_cts.sdc"], ["5_1_grt.odb"]),
+    "5_1_grt": ("grt", ["4_cts.odb", "4_cts.sdc"], ["5_1_grt.odb", "5_1_grt.sdc"]),
+    "5_2_route": ("route", ["5_1_grt.odb", "5_1_grt.sdc"], ["5_2_route.odb"]),
+    "5_3_fillcell": ("route", ["5_2_route.odb"], ["5_3_fillcell.odb"]),
+    "5_route": ("copy", ["5_3_fillcell.odb"], ["5_route.odb"]),
+    "5_route.sdc": ("copy", ["5_1_grt.sdc"], ["5_route.sdc"]),
+    "6_1_fill": ("final", ["5_route.odb", "5_route.sdc"], ["6_1_fill.odb"]),
+    "6_1_fill.sdc": ("copy", ["5_route.sdc"], ["6_1_fill.sdc"]),
+    "6_final.sdc": ("copy", ["5_route.sdc"], ["6_final.sdc"]),
+    "6_report": ("final", ["6_1_fill.odb", "6_1_fill.sdc"],
+                 ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]),
+    "gds": ("final", ["6_final.def"], ["6_final.gds"]),
 }
+
+# Settings of this flow's own, by the stage whose hook reads them.
+OWN_STAGES = {"POST_CTS_SDC": ["cts"]}
 
 # Settings that name places or tools, not content.
 IGNORED = re.compile(r"^(PNR_.*|RESULTS_.*|DESIGN_CONFIG|SDC_FILE_CLOCK_PERIOD|WORK_HOME|RESULTS_DIR|LOG_DIR|REPORTS_DIR|OBJECTS_DIR|FLOW_HOME|"
                      r"SCRIPTS_DIR|UTILS_DIR|PLATFORM_HOME|DESIGN_HOME|NUM_CORES|"
-                     r"OPENROAD_.*|YOSYS_.*|KLAYOUT_CMD|TIME_CMD|PYTHON_EXE|.*_EXE)$")
+                     r"OPENROAD_.*|YOSYS_.*|KLAYOUT_CMD|TIME_CMD|PYTHON_EXE|.*_EXE|GDS_FINAL_FILE|GDS_MERGED_FILE)$")
 
 
 def file_digest(path, cache={}):
@@ -75,7 +88,7 @@ def stage_settings(settings, stage, variables):
     for name, value in settings.items():
         if IGNORED.match(name):
             continue
-        stages = (variables.get(name) or {}).get("stages")
+        stages = OWN_STAGES.get(name) or (variables.get(name) or {}).get("stages")
         if stages and stage not in stages and "All stages" not in stages:
             continue
         chosen[name] = value

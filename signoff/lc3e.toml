@@ -7,8 +7,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/lc3e.synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/lc3e/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/lc3e/base/6_final.gds"
 
 # Kit SRAM macros
 [[macro]]

@@ -7,35 +7,40 @@
 ----------------
 
 The core is a rectangle of 1.5:1 whose area holds the standard cells at
-global placement, scan flops included, and the macros at 56 % utilization.
-Clock tree and repair cells come later and are not counted. The estimate
-before synthesis was 0.63 mm2 of cells. The first synthesis, with 17,618
-flip-flops, places 2.072 mm2 of cells, so the core is derived again from
-that figure.
+global placement and the macros at 56 % utilization. The cells at global
+placement are those of the netlist with every flip-flop replaced by its
+scan twin and every pin on a constant given its own tie cell, as the
+floorplan does. Clock tree and repair cells come later and are not counted.
+The flow derives the core from the netlist at every run, with the cell
+sizes of the LEF, so a new synthesis needs no change to the settings.
 
-The sizes are derived in the following table.
+The sizes are derived in the following table, for the first synthesis and
+for the synthesis that the layout is built on.
 
 =====================================  ==========================  ================  ================
-Quantity                               Derivation                  Estimate          First synthesis
+Quantity                               Derivation                  First synthesis   Current
 =====================================  ==========================  ================  ================
-Cells at global placement              scan flops in               0.630 mm2         2.072 mm2
+Standard cells in the netlist          LEF sizes                   110,332,          93,648,
+                                                                   1.705 mm2         1.405 mm2
+Scan twins                             area over the plain flops   0.256 mm2         0.200 mm2
+Tie cells                              one a constant pin          0.116 mm2         0.088 mm2
+Cells at global placement              sum                         2.077 mm2         1.693 mm2
 Macros                                 15 SRAMs                    1.376 mm2         1.376 mm2
-Core area                              (cells + macros) / 0.56     3.582 mm2         6.157 mm2
-Core width                             square root of 1.5 x area,  2,320.32 um       3,038.40 um
-                                       whole sites of 0.48 um      (4,834 sites)     (6,330 sites)
-Core height                            width / 1.5, whole rows     1,546.02 um       2,026.08 um
-                                       of 3.78 um                  (409 rows)        (536 rows)
+Core area                              (cells + macros) / 0.56     6.166 mm2         5.481 mm2
+Core width                             square root of 1.5 x area,  3,041.28 um       2,867.52 um
+                                       whole sites of 0.48 um      (6,336 sites)     (5,974 sites)
+Core height                            width / 1.5, whole rows     2,026.08 um       1,912.68 um
+                                       of 3.78 um                  (536 rows)        (506 rows)
 Ring                                   4.5 offset, 2 x 5.0 wide,   16.5 um           16.5 um
                                        2.0 apart
 Core margin, west and east             ring, up to 42 sites        20.16 um          20.16 um
 Core margin, south and north           ring, up to 6 rows          22.68 um          22.68 um
-Die                                    core and margins            2,360.64 x        3,078.72 x
-                                                                   1,591.38 um       2,071.44 um
+Die                                    core and margins            3,081.60 x        2,907.84 x
+                                                                   2,071.44 um       1,958.04 um
 =====================================  ==========================  ================  ================
 
-The layout is built on the first synthesis. A later synthesis that places
-another cell area needs the core derived again in the same way, and the
-check of section 8.8 prints the core that its placement would need.
+The estimate of the cells at global placement came within 0.3 % of the
+placed area for both netlists (2.072 mm2 and 1.693 mm2 placed).
 
 8.2 Macro placement
 -------------------
@@ -52,51 +57,48 @@ order along the data flow.
   the highest row boundary that it fits under.
 * The vertical channel of the spectrum cluster is 120 um wide and starts a
   fifth of the way into ``u_win_ram``, which feeds the coefficient bus down
-  through it. The width comes from the global route (section 8.9). The upper pair faces down, the lower pair faces up, and the
-  cluster is centred in the middle band with 160 um between the pin edges.
+  through it. The width comes from the global route (section 8.9). The
+  upper pair faces down, the lower pair faces up, and the cluster is
+  centred in the middle band with 160 um between the pin edges.
 * The frame buffers are flush with the east edge and face each other across
   160 um. ``u_fbuf_ram1`` stands 160 um above the south row.
 * ``u_qspec_ram`` stands back to back with ``u_fbuf_ram0``, 40 um above it,
   centred under ``u_ctx_ram`` and facing it.
 
 Positions are rounded to whole sites in x and to row boundaries in y. The
-following table gives them for the core of the first synthesis, from the
-lower left corner of the core to the lower left corner of the macro.
+following table gives them for the current core, from the lower left corner
+of the core to the lower left corner of the macro.
 
 ===============  ===============  ===========  ==========  ==========  =========
 Wrapper          Macro size, um   Orientation  x, um       y, um       Pins face
 ===============  ===============  ===========  ==========  ==========  =========
-u_pcm_ram0       416.64 x 191.34  R0           0.00        1,833.30    south
-u_pitch_ram0     236.80 x 191.34  R0           688.32      1,833.30    south
-u_win_ram        784.48 x 191.34  R0           1,196.80    1,833.30    south
-u_ctx_ram        784.48 x 191.34  R0           2,253.60    1,833.30    south
+u_pcm_ram0       416.64 x 191.34  R0           0.00        1,719.90    south
+u_pitch_ram0     236.80 x 191.34  R0           631.68      1,719.90    south
+u_win_ram        784.48 x 191.34  R0           1,083.52    1,719.90    south
+u_ctx_ram        784.48 x 191.34  R0           2,082.72    1,719.90    south
 u_pcm_ram1       416.64 x 191.34  MX           0.00        0.00        north
-u_pitch_ram1     236.80 x 191.34  MX           688.32      0.00        north
-u_freq_ram       784.48 x 191.34  MX           1,196.80    0.00        north
-u_bits_ram       784.48 x 191.34  MX           2,253.60    0.00        north
-u_spec_ram0      596.48 x 118.78  R0           756.96      1,092.42    south
-u_spec_ram1      596.48 x 118.78  R0           1,474.08    1,092.42    south
-u_spec_ram2      596.48 x 118.78  MX           756.96      812.70      north
-u_spec_ram3      596.48 x 118.78  MX           1,474.08    812.70      north
-u_fbuf_ram0      702.83 x 136.97  R0           2,335.20    650.16      south
-u_fbuf_ram1      702.83 x 136.97  MX           2,335.20    351.54      north
-u_qspec_ram      416.64 x 118.78  MX           2,437.44    827.82      north
+u_pitch_ram1     236.80 x 191.34  MX           631.68      0.00        north
+u_freq_ram       784.48 x 191.34  MX           1,083.52    0.00        north
+u_bits_ram       784.48 x 191.34  MX           2,082.72    0.00        north
+u_spec_ram0      596.48 x 118.78  R0           643.68      1,035.72    south
+u_spec_ram1      596.48 x 118.78  R0           1,360.80    1,035.72    south
+u_spec_ram2      596.48 x 118.78  MX           643.68      756.00      north
+u_spec_ram3      596.48 x 118.78  MX           1,360.80    756.00      north
+u_fbuf_ram0      702.83 x 136.97  R0           2,164.32    650.16      south
+u_fbuf_ram1      702.83 x 136.97  MX           2,164.32    351.54      north
+u_qspec_ram      416.64 x 118.78  MX           2,266.56    827.82      north
 ===============  ===============  ===========  ==========  ==========  =========
 
-Each edge row is 2,222.40 um of macro, which leaves three gaps of 272.00 um
-in the 3,038.40 um core. The middle band is 2,026.08 - 2 x 191.34 =
-1,643.40 um tall, and the keep-outs on the pin sides of both rows leave
-1,563.40 um of it for cells. The cluster spans 756.96 um to 2,070.56 um,
+Each edge row is 2,222.40 um of macro, which leaves three gaps of 215.04 um
+in the 2,867.52 um core. The middle band is 1,912.68 - 2 x 191.34 =
+1,530.00 um tall, and the keep-outs on the pin sides of both rows leave
+1,450.00 um of it for cells. The cluster spans 643.68 um to 1,957.28 um,
 and its horizontal channel of 160.94 um holds 80 um of keep-outs and
 80.94 um of cells for the lane array and the bank crossbar. The stream
-input, the windowing control and the LTPF control take the 757 um west of
+input, the windowing control and the LTPF control take the 644 um west of
 the cluster. The channel between the frame buffers holds the ``clk_link``
-logic beside the output pins, and the band below ``u_ctx_ram`` holds the
+logic beside the link pins, and the band below ``u_ctx_ram`` holds the
 rate loop and the coder.
-
-For the estimated core of 2,320.32 x 1,546.02 um the same rules give
-the gaps of 32.64 um, the cluster from 278.88 um to 1,592.48 um and the
-frame buffers from 1,617.12 um.
 
 8.3 Keep-outs and rows
 ----------------------
@@ -107,21 +109,29 @@ registers that capture the read data, which take no logic ahead of them.
 The vertical channel of the spectrum cluster carries a soft placement
 blockage over its whole height, because cells placed there took the tracks
 of the routes through it (section 8.9). Rows are cut 1 um clear of every
-macro, and row pieces narrower than 40 um are removed.
+macro, and row pieces narrower than 40 um are removed. The rows in the
+vertical channel are removed as well, so that no cell rails or supply vias
+take the tracks that cross it.
 
 8.4 Pins
 --------
 
-Each interface has its own edge. Pins are placed on Metal3 within the
-middle band, 10 um clear of the keep-outs of the macro rows (264 um to
-1,807 um from the die's south edge).
+Each interface has its own edge, and every pin is placed on Metal3. West
+pins stand in the middle band, 10 um clear of the keep-outs of the macro
+rows. The frame buffers are flush with the east edge, where a pin beside
+them can only be reached along the 20 um core margin. The east pins
+therefore keep clear of both buffers by 10 um. The positions for the
+current core are given in the following table, from the die's south edge.
 
-=========  =================================================================
-Edge       Ports
-=========  =================================================================
-West       s_axis_*, clk_core, core_rst_n, scan_en, test_mode, scan_in[6:0]
-East       m_axis_*, clk_link, link_rst_n, scan_in[7], scan_out[7:0]
-=========  =================================================================
+=========  ====================================================  ====================
+Edge       Ports                                                 Span, um
+=========  ====================================================  ====================
+West       s_axis_*, clk_core, core_rst_n, scan_en, test_mode,   264.02 to 1,694.02
+           scan_in[6:0]
+East       m_axis_*, above ``u_fbuf_ram0``                       819.81 to 1,694.02
+East       clk_link, link_rst_n, scan_in[7], scan_out[7:0],      521.19 to 662.84
+           between the frame buffers
+=========  ====================================================  ====================
 
 8.5 Power grid
 --------------
@@ -157,7 +167,47 @@ because each clock gate then drives its whole branch from one point.
 flops and the clock pins of the macros together. ``clk_link`` enters on the
 east edge and drives a small tree in the east. The cells of the kit allow a
 fanout of 8, on clock nets too, so a leaf cluster holds at most 8 sinks
-within 60 um. The tree keeps its skew within 0.2 ns.
+within 60 um. The tree is built with a skew of at most 0.2 ns, its reserve
+for routing included. After routing the skew exceeds that bound at the slow
+corner (table below).
+
+Port budgets count from the mean clock arrival at the registers, so timing
+is repaired only after the tree is built and the constraints are read again
+with it. The repair aims at the setup and hold margins of the following
+table, at the slow and the fast corner together, with the SRAM views of
+both corners loaded. A second pass reads the shift-mode constraints and
+repairs hold on the scan chains.
+
+=====================  ==========  ===================================================
+Margin                 Value, ns   Reason
+=====================  ==========  ===================================================
+Setup                  0.35        8.680 ns at 115.2 MHz less 8.333 ns at 120 MHz
+Hold                   0.10        hold into the SRAMs, which extraction reduces
+=====================  ==========  ===================================================
+
+The trees of the routed block, from extracted parasitics, are given in the
+following table. Latency is that of the late rising edge at the register
+clock pins, with the derates of the constraints. Skew is the spread of that
+latency over the registers. The SRAM column gives the mean latency at the
+SRAM clock pins less that at the registers. Each SRAM clock pin is a leaf
+of the register tree, on a leaf buffer of its own.
+
+========  =========  =========  ============  ============  ==========  ======  ==========
+Corner    Clock      Registers  Latency,      Latency,      Skew, ns    SRAM    SRAM
+                                least, ns     mean, ns                  pins    offset, ns
+========  =========  =========  ============  ============  ==========  ======  ==========
+slow      clk_core   13,445     2.046         2.163         0.229       15      -0.099
+slow      clk_link   363        0.801         0.813         0.025       2       -0.066
+typical   clk_core   13,445     1.325         1.405         0.146       15      -0.065
+typical   clk_link   363        0.511         0.515         0.012       2       -0.040
+fast      clk_core   13,445     0.898         0.957         0.102       15      -0.039
+fast      clk_link   363        0.343         0.347         0.009       2       -0.024
+========  =========  =========  ============  ============  ==========  ======  ==========
+
+The timer's own skew figure for ``clk_core`` is larger (1.32 ns at the slow
+corner), because it includes the enable checks of the clock gates, which
+the tree serves about 0.9 ns before the registers behind them at the
+typical corner.
 
 8.7 Scan
 --------
@@ -212,25 +262,75 @@ and the article, section "Rip-Up & ReRoute(RRR)").
 
 Over the spectrum banks only Metal5 is free, so every route between the
 lane array and the north half of the core crosses the vertical channel on
-Metal2 or Metal4. Metal2 keeps 65 % of its tracks in reserve for pin
-access, so the channel's capacity is set by Metal4 and its width. With
-80 um the channel was the tightest region of the core, and cells placed in
-it took part of its tracks. The following table gives the global routes of
-the first synthesis in three steps: the channel at 80 um with the cluster
-scaled from the estimated core (from 366.72 um), the cluster hung under
-``u_win_ram`` with a soft blockage in the channel, and the channel widened to
-120 um.
+Metal2 or Metal4. The layer adjustments of the global router hold tracks
+back for access to cell pins, which is the track that the article's global
+routing flow reserves in each pin's region (step (d), "Assigning Tracks for
+all pin Connections"). The channel has no cell pins, but with 65 % of Metal2
+held back everywhere it kept only a third of its Metal2 tracks and
+overflowed. Metal2 now keeps 35 % in reserve, and the rows, rails and supply
+vias are removed from the channel. The east pins had stood beside the frame
+buffers, whose routes crowded the 20 um core margin, and now keep clear of
+them (section 8.4).
+
+The following table gives the global routes of the current synthesis in
+three steps. Overflow is counted in the first global route, before repair.
 
 =========================  ==============  ==============  ==============
-Figure                     80 um, scaled   80 um, soft     120 um, soft
-                           position        blockage        blockage
+Figure                     Metal2 65 %     Metal2 35 %     Rows and pins
+                           reserve                         moved
 =========================  ==============  ==============  ==============
-Tracks over capacity       4,166           2,568           521
-Largest overflow, V / H    13 / 6          13 / 5          6 / 3
-Tightest region            130 %           109 %           111 %
-Die area above 100 %       0.4 %           0.1 %           0.0 %
-Signal usage               29.8 %          29.3 %          30.2 %
+Tracks over capacity       2,475           212             36
+In the spectrum channel    1,417           52              0
+Between the frame buffers  14              1               1
+In the east core margin    300             85              10
+Largest overflow, V / H    14 / 4          10 / 3          5 / 2
+Tightest region            105 %           105 %           110 %
+Signal usage               29.3 %          26.6 %          27.7 %
 =========================  ==============  ==============  ==============
 
-Every overflowing gcell edge still has free tracks beyond the reserve, so the
-remaining overflow is left to detailed routing.
+The tracks still over capacity lie at the mouths of the channels and at the
+east corners of ``u_fbuf_ram0``, one to five a gcell edge, and every one of
+those edges has free tracks beyond the reserve. The tightest region lies at
+the east end of the spectrum cluster.
+
+8.10 Detailed route and final layout
+------------------------------------
+
+The abstract of an SRAM has no antenna values, so a long net into one of
+its inputs, or from one of its outputs into a gate, passes the router's
+antenna check and can still break the rule in the GDS. Before the final
+global route every such pin gets an antenna diode beside it (3,869 on the
+current layout), and the antenna repair runs after the global route. The
+detailed route converges to no violation, and its antenna check then
+repairs the remaining nets. Rows are filled with plain fill cells, because
+decap cells break rule M1.b of the kit's deck. The block pins are drawn on
+the metal datatype as well as the pin datatype, and the GDS step checks
+this.
+
+The results of the current layout are given in the following table.
+
+=========================================  ==================
+Figure                                     Value
+=========================================  ==================
+Router violations after detailed route     0
+Antenna violations after repair            0
+Standard cells, fill excluded              116,719
+Cell area, fill excluded                   1.797 mm2
+Utilization, cells and macros              57.8 %
+Setup slack, slow corner, 8.680 ns         0.646 ns
+Hold slack, fast corner, both modes        0.064 ns
+=========================================  ==================
+
+The files of the final layout are listed in the following table, under
+``build/flow/results/ihp-sg13g2/lc3e/base``.
+
+===================  ======================================
+File                 Content
+===================  ======================================
+6_final.odb          database
+6_final.def          DEF, with fill cells
+6_final.gds          GDS with the macros and cells merged
+6_final.v            netlist without physical cells
+6_final.spef         parasitics from the kit's extraction rules
+6_final.sdc          constraints after the clock tree
+===================  ======================================
