@@ -70,6 +70,8 @@ module stream_out #(
 
     logic [6:0]  read_index;
     logic        read_issue;
+    logic        read_buffer;
+    logic [7:0]  read_address;
     logic [2:0]  read_stage;
     logic [31:0] read_word;
     logic [31:0] skid [4];
@@ -77,16 +79,23 @@ module stream_out #(
     logic [1:0]  skid_read;
     logic [2:0]  skid_count;
     logic        skid_pop;
+    logic        skid_empty;
+    logic        word_ready;
+    logic [31:0] word_data;
     logic [2:0]  in_flight;
 
     // A read may issue only when the skid buffer can hold every word still
     // in the three-cycle read pipeline, so no word is ever lost to a stall.
     assign in_flight = {2'd0, read_stage[0]} + {2'd0, read_stage[1]} + {2'd0, read_stage[2]};
-    assign read_issue = busy & (read_index != words)
-                      & ((skid_count + in_flight - {2'd0, skid_pop}) <= 3'd3);
+    // The first word is read straight from the descriptor in the cycle in
+    // which it is taken, so the header can leave three cycles after the start.
+    assign read_issue = start
+                      | (busy & (read_index != words) & ((skid_count + in_flight - {2'd0, skid_pop}) <= 3'd3));
+    assign read_buffer = start ? desc[DESC_BITS-2] : buffer;
+    assign read_address = start ? desc[DESC_BITS-3 -: 8] : base + {1'b0, read_index};
 
-    assign fb_en = {read_issue & buffer, read_issue & ~buffer};
-    assign fb_addr = {2{base + {1'b0, read_index}}};
+    assign fb_en = {read_issue & read_buffer, read_issue & ~read_buffer};
+    assign fb_addr = {2{read_address}};
     assign read_word = buffer ? fb_rdata[63:32] : fb_rdata[31:0];
 
     always_ff @(posedge clk) begin
@@ -124,9 +133,12 @@ module stream_out #(
     assign word_keep = last_word ? last_keep : 4'b1111;
     assign keep_mask = {{8{word_keep[3]}}, {8{word_keep[2]}}, {8{word_keep[1]}}, {8{word_keep[0]}}};
 
-    // The header waits for the first data word so that a packet, once
-    // started, has no idle cycle of its own.
-    assign skid_pop = busy & ~header_pending & output_free & (skid_count != 3'd0);
+    // A word that leaves the read pipeline while the skid buffer is empty
+    // passes on to the output registers in the same cycle.
+    assign skid_empty = skid_count == 3'd0;
+    assign word_ready = ~skid_empty | read_stage[2];
+    assign word_data = skid_empty ? read_word : skid[skid_read];
+    assign skid_pop = busy & ~header_pending & output_free & word_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -150,13 +162,14 @@ module stream_out #(
             if (start) begin
                 busy <= 1'b1;
                 header_pending <= 1'b1;
-                read_index <= 7'd0;
                 sent_words <= 7'd0;
             end else if (packet_end) begin
                 busy <= 1'b0;
             end
 
-            if (read_issue) begin
+            if (start) begin
+                read_index <= 7'd1;
+            end else if (read_issue) begin
                 read_index <= read_index + 7'd1;
             end
             read_stage <= {read_stage[1:0], read_issue};
@@ -168,7 +181,9 @@ module stream_out #(
             if (output_free) begin
                 m_axis_tvalid <= 1'b0;
             end
-            if (busy & header_pending & output_free & (skid_count != 3'd0)) begin
+            // The header waits until the first data word is a cycle from the
+            // output, so that a packet, once started, has no idle cycle of its own.
+            if (busy & header_pending & output_free & (word_ready | read_stage[1])) begin
                 header_pending <= 1'b0;
                 m_axis_tdata <= {status, buffer & ~status, sequence_number, bytes, info};
                 m_axis_tkeep <= 4'b1111;
@@ -185,7 +200,7 @@ module stream_out #(
             end
             if (skid_pop) begin
                 sent_words <= sent_words + 7'd1;
-                m_axis_tdata <= skid[skid_read] & keep_mask;
+                m_axis_tdata <= word_data & keep_mask;
                 m_axis_tkeep <= word_keep;
                 m_axis_tuser <= status;
                 m_axis_tlast <= last_word;

@@ -99,17 +99,23 @@ write. While ``handoff_ready`` is 0 all four bits are 1.
 
 ``stream_out`` takes a descriptor when it is idle and ``desc_valid`` is 1,
 and keeps its own copy for the packet. It reads the data words from port B,
-one a cycle, into a four-word skid buffer. A read is issued only when the
-skid buffer can hold every word that is still in the three-cycle read
-pipeline, so no word is lost when ``m_axis_tready`` falls. The header word
-is loaded into the output registers when the first data word is in the skid
-buffer, so a packet, once started, is sent at one beat a cycle while
-``m_axis_tready`` stays 1.
+one a cycle, into a four-word skid buffer. The first read is issued from the
+descriptor itself in the cycle in which it is taken. A later read is issued
+only when the skid buffer can hold every word that is still in the
+three-cycle read pipeline, so no word is lost when ``m_axis_tready`` falls.
+The header word is loaded into the output registers when the first data word
+is one cycle from the skid buffer, so a packet, once started, is sent at one
+beat a cycle while ``m_axis_tready`` stays 1.
 
 The output registers load from the skid buffer whenever ``m_axis_tvalid`` is
-0 or ``m_axis_tready`` is 1. The bytes outside TKEEP are masked to 0. Three
-5-bit sequence counters (status packets and the frames of each channel)
-count the packets started since the link reset.
+0 or ``m_axis_tready`` is 1. A word that leaves the read pipeline while the
+skid buffer is empty is loaded in the same cycle. The bytes outside TKEEP are
+masked to 0. Three 5-bit sequence counters (status packets and the frames of
+each channel) count the packets started since the link reset.
+
+The first ``m_axis_tvalid`` of a packet is set three ``clk_link`` cycles after
+``desc_valid`` rises. This latency is part of the bound on an old packet
+after a core reset (section 9.5), so it must not grow.
 
 9.5 Flush after a reset
 -----------------------
@@ -146,7 +152,9 @@ pointer first, take the difference to its read pointer for new entries and
 send old entries again. With the delay the request always arrives first.
 A descriptor that the link side started before the request arrived (up to
 three ``clk_link`` cycles after the core reset acts) is sent whole, because
-its frame-buffer words are not written again until the flush has ended.
+its frame-buffer words are not written again until the flush has ended. Its
+first beat is therefore shown at most six ``clk_link`` cycles after the core
+reset acts, and no packet queued before the reset appears later than that.
 
 9.6 Reset outcomes
 ------------------
@@ -181,4 +189,6 @@ offsets after a push, after a pop and after each beat of a packet, checking
 that no port takes a transfer in reset, that AXI4-Stream outputs hold under
 back-pressure, that no slot is written while it is queued or being sent, and
 that no packet is sent twice, out of order or from before a core reset
-after the flush.
+after the flush. A directed case places a core reset at each of 32 core
+cycles after a budget request, so that some resets meet the link side as it
+starts the status packet, and checks the six-cycle bound of section 9.5.

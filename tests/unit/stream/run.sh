@@ -58,6 +58,9 @@ run recovery PASS +prefix="$CASES/boot" +case="$CASES/recovery" +core_reset_betw
 # resets at every step of the hand-off and in mid-packet
 run sweep PASS +sweep=${SWEEP:-648}
 
+# core resets while the link side starts a status packet
+run late_start PASS +late_start=96
+
 # each check, seen to fail once on a bad input
 run bad_compare FAIL +prefix="$CASES/boot" +case="$CASES/config" +bad=compare
 run bad_pcm FAIL +prefix="$CASES/boot" +case="$CASES/config" +bad=pcm
@@ -79,6 +82,7 @@ run bad_unqueued FAIL +sweep=9 +bad=unqueued
 run bad_data FAIL +sweep=9 +bad=data
 run bad_tlast FAIL +sweep=9 +bad=tlast
 run bad_hold FAIL +sweep=3 +bad=hold
+run bad_late FAIL +late_start=32 +bad=late
 run bad_arguments FAIL
 
 # packet model and case files

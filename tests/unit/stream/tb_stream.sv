@@ -23,6 +23,7 @@ module tb_stream;
     bit    core_reset_between;
     string bad;
     int    sweep_runs;
+    int    late_runs;
     int    errors;
     int    checked_beats;
     int    reset_count;
@@ -40,6 +41,9 @@ module tb_stream;
         end
         if (!$value$plusargs("sweep=%d", sweep_runs)) begin
             sweep_runs = 0;
+        end
+        if (!$value$plusargs("late_start=%d", late_runs)) begin
+            late_runs = 0;
         end
         errors = 0;
         checked_beats = 0;
@@ -681,6 +685,52 @@ module tb_stream;
         end
     end
 
+    // A packet queued before a core reset shows its first beat at most six
+    // link cycles after the reset acts, three for the flush request to arrive
+    // and three from the start. The monitor sees the beat one edge later.
+    time entry_pushed [4];
+    time start_queued;
+    bit  packet_shown;
+    int  late_packets;
+
+    always @(posedge clk_core) begin
+        if (core_rst_n && u_handoff.push) begin
+            entry_pushed[u_handoff.write_bin[1:0]] = $time;
+        end
+    end
+
+    // bad input: the flush request reaches the link side late
+    always @(negedge core_rst_n) begin
+        if (bad == "late") begin
+            force u_handoff.core_request_seen = 1'b0;
+            repeat (6) @(posedge clk_link);
+            release u_handoff.core_request_seen;
+        end
+    end
+
+    always @(posedge clk_link) begin
+        if (!link_rst_n) begin
+            packet_shown = 1'b0;
+        end else begin
+            if (u_stream_out.start) begin
+                start_queued = entry_pushed[u_handoff.read_bin[1:0]];
+            end
+            if (m_tvalid && !packet_shown) begin
+                packet_shown = 1'b1;
+                if (start_queued < core_reset_at) begin
+                    late_packets++;
+                    if ($time > core_reset_at + 7 * 2 * LINK_HALF) begin
+                        fail($sformatf("packet queued before a core reset shows its first beat %0d ps after it",
+                                       $time - core_reset_at));
+                    end
+                end
+            end
+            if (m_tvalid && m_tready && m_tlast) begin
+                packet_shown = 1'b0;
+            end
+        end
+    end
+
     always @(posedge clk_link) begin
         if (!link_rst_n) begin
             packet_beat = 0;
@@ -917,6 +967,26 @@ module tb_stream;
     endtask
 
     // ========================================================================
+    // Directed host: core resets during a status hand-off
+    // ========================================================================
+
+    // Each run places the core reset one core cycle later after a budget
+    // request, so that some resets meet the link side starting its status.
+    task automatic late_start();
+        for (int run = 0; run < late_runs; run++) begin
+            host_abort = 1'b0;
+            // one-beat PCM packet ends the discard
+            send(1'b0, 1'b1, 32'd0);
+            send(1'b1, 1'b0, header(1, run % 2, 0, 1));
+            send(1'b1, 1'b1, 32'(100 + run % 300));
+            repeat (run % 32) @(negedge clk_core);
+            core_reset(CORE_RESET_CYCLES);
+            wait (handoff_ready === 1'b1);
+            repeat (30 + run % 5) @(negedge clk_link);
+        end
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -935,6 +1005,9 @@ module tb_stream;
         packet_beat = 0;
         last_tag = -1;
         core_reset_at = 0;
+        start_queued = 0;
+        packet_shown = 1'b0;
+        late_packets = 0;
         run_length = 0;
         valid_count = 0;
         host_abort = 1'b0;
@@ -978,6 +1051,14 @@ module tb_stream;
                 fail("not every expected frame was coded");
             end
             dump_tables();
+        end else if (late_runs != 0) begin
+            late_start();
+            repeat (200) @(posedge clk_link);
+            if (late_packets == 0) begin
+                fail("no packet queued before a core reset was sent after it");
+            end
+            $display("late start: %0d core resets, %0d packets queued before one and sent after it",
+                     late_runs, late_packets);
         end else begin
             if (sweep_runs == 0) begin
                 fail("no case and no sweep given");
