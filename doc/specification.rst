@@ -258,7 +258,9 @@ define each result as a sum, and the schedule of the products is free.
 Every datapath unit has a ``start`` input, pulsed for one cycle by frame
 control, and ``busy`` and ``done`` outputs. ``busy`` is high from the cycle
 after ``start`` through the cycle in which ``done`` is pulsed, and opens the
-unit's clock gate together with ``start``. ``channel`` selects the channel
+unit's clock gate together with ``start``. It is also high while the core
+reset is applied, so that every gated unit sees clock edges during its
+reset and leaves it cleared whatever its state at power-up. ``channel`` selects the channel
 frame. A memory request port has the signals ``en``, ``we``, ``addr``,
 ``wdata`` (and ``wmask`` for the banks) and returns ``rdata`` three cycles
 after the request (section 5.1). A unit drives its requests and commands to 0

@@ -59,6 +59,7 @@ module arith_coder (
     logic [15:0] fetch_a;
     logic [15:0] fetch_b;
     logic [31:0] tuple_fifo [TUPLE_DEPTH];
+    logic [31:0] tuple_head;
     logic [1:0]  tuple_read;
     logic [1:0]  tuple_write;
     logic [2:0]  tuple_count;
@@ -114,8 +115,8 @@ module arith_coder (
 
     assign symbol_last = tuple_level == tuple_levels;
     assign weighted = {1'b0, context_m1, 1'b0} + {2'b00, context_m2};
-    assign shifted_a = tuple_a[tuple_levels +: 2];
-    assign shifted_b = tuple_b[tuple_levels +: 2];
+    assign shifted_a = 2'(tuple_a >> tuple_levels);
+    assign shifted_b = 2'(tuple_b >> tuple_levels);
     assign nonzero_a = tuple_a != '0;
     assign nonzero_b = tuple_b != '0;
     assign tuple_sum = {1'b0, tuple_a} + {1'b0, tuple_b};
@@ -126,7 +127,18 @@ module arith_coder (
     assign symbol_fire = tuple_valid & (symbol_reserved < 4'(SYMBOL_DEPTH) + {3'd0, update_fire});
     assign tuple_valid = tuple_count != '0;
     assign tuple_pop = symbol_fire & symbol_last;
-    assign {tuple_sign_b, tuple_sign_a, tuple_b, tuple_a} = tuple_fifo[tuple_read];
+    assign {tuple_sign_b, tuple_sign_a, tuple_b, tuple_a} = tuple_head;
+
+    // Neither queue has a power-of-two depth, so each head is picked by a
+    // loop that gives place 0 for the unused pointer values.
+    always_comb begin
+        tuple_head = tuple_fifo[0];
+        for (int place = 1; place < TUPLE_DEPTH; place++) begin
+            if (tuple_read == 2'(place)) begin
+                tuple_head = tuple_fifo[place];
+            end
+        end
+    end
 
     always_comb begin
         tuple_levels = '0;
@@ -153,7 +165,7 @@ module arith_coder (
         end else begin
             symbol = 5'd16;
             backward_count = 2'd2;
-            backward_value = {tuple_a[tuple_level], tuple_b[tuple_level]};
+            backward_value = {1'(tuple_a >> tuple_level), 1'(tuple_b >> tuple_level)};
         end
     end
 
@@ -264,6 +276,7 @@ module arith_coder (
     // ========================================================================
 
     logic [19:0] symbol_fifo [SYMBOL_DEPTH];
+    logic [19:0] symbol_head;
     logic [2:0]  symbol_read;
     logic [2:0]  symbol_write;
     logic [3:0]  symbol_count;
@@ -287,7 +300,17 @@ module arith_coder (
 
     assign head_valid = symbol_count != '0;
     assign symbol_pop = update_fire;
-    assign {head_freq, head_cum} = symbol_fifo[symbol_read];
+    assign {head_freq, head_cum} = symbol_head;
+
+    always_comb begin
+        symbol_head = symbol_fifo[0];
+        for (int place = 1; place < SYMBOL_DEPTH; place++) begin
+            if (symbol_read == 3'(place)) begin
+                symbol_head = symbol_fifo[place];
+            end
+        end
+    end
+
     assign queue_used = queue_count + {1'b0, staged_count};
     assign update_fire = head_valid & (queue_used < 3'd3);
     assign step = range[23:10];
@@ -475,16 +498,23 @@ module arith_coder (
     assign symbols_done = (fetch_tuple == lastnz) & (fetch_reserved == '0) & ~tuple_valid
                         & (symbol_reserved == '0) & ~head_valid;
 
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the unit only
+    // at clock edges.
+    logic running;
+
+    assign busy = running | ~rst_n;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
-            busy <= 1'b0;
+            running <= 1'b0;
             done <= 1'b0;
         end else begin
             done <= 1'b0;
             unique case (phase)
                 IDLE: begin
-                    busy <= start;
+                    running <= start;
                     if (start) begin
                         phase <= RUN;
                     end
@@ -507,7 +537,7 @@ module arith_coder (
                 end
                 FINISHED: begin
                     phase <= IDLE;
-                    busy <= 1'b0;
+                    running <= 1'b0;
                 end
                 default: begin
                     phase <= IDLE;

@@ -421,10 +421,17 @@ module bit_packer (
     // Sequence
     // ========================================================================
 
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the unit only
+    // at clock edges.
+    logic running;
+
+    assign busy = running | ~rst_n;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
-            busy <= 1'b0;
+            running <= 1'b0;
             done <= 1'b0;
             coder_seen <= 1'b0;
             side_seen <= 1'b0;
@@ -439,7 +446,7 @@ module bit_packer (
             end
             unique case (phase)
                 IDLE: begin
-                    busy <= start;
+                    running <= start;
                     coder_seen <= 1'b0;
                     side_seen <= 1'b0;
                     if (start) begin

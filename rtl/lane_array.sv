@@ -229,6 +229,9 @@ module lane_array #(
     endgenerate
 
     // The gated clock must keep running until the result valid has cleared.
-    assign busy = (|operand_valid) | (|product_valid) | (|sum_valid) | (|res_valid);
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the lanes only
+    // at clock edges.
+    assign busy = (|operand_valid) | (|product_valid) | (|sum_valid) | (|res_valid) | ~rst_n;
 
 endmodule

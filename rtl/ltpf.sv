@@ -224,6 +224,13 @@ module ltpf #(
         end
     end
 
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the unit only
+    // at clock edges.
+    logic running;
+
+    assign busy = running | ~rst_n;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
@@ -233,7 +240,7 @@ module ltpf #(
             feed_prime <= '0;
             items_left <= '0;
             groups_pending <= '0;
-            busy <= 1'b0;
+            running <= 1'b0;
             done <= 1'b0;
             score_step <= '0;
             score_wait <= 1'b0;
@@ -242,7 +249,7 @@ module ltpf #(
             done <= 1'b0;
             sc_start <= 1'b0;
             if (done) begin
-                busy <= 1'b0;
+                running <= 1'b0;
             end
 
             if (group_end & ~result_capture) begin
@@ -265,7 +272,7 @@ module ltpf #(
                 IDLE: begin
                     if (start) begin
                         phase <= RESAMPLE;
-                        busy <= 1'b1;
+                        running <= 1'b1;
                         feeding <= 1'b1;
                         feed_index <= '0;
                         feed_length <= RESAMPLE_LENGTH[6:0];

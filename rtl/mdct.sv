@@ -443,7 +443,10 @@ module mdct #(
         end
     end
 
-    assign busy = (state != STATE_IDLE);
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the unit only
+    // at clock edges.
+    assign busy = (state != STATE_IDLE) | ~rst_n;
     assign done = (state == STATE_FINISH);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -970,7 +973,12 @@ module mdct #(
             word_a[lane] = '0;
             word_b[lane] = '0;
             if (lane < 2 * PAIRS) begin
-                word_a[lane] = data[lane / 2][{1'b0, slot_a[lane][2:1]}];
+                case (slot_a[lane][2:1])
+                    2'd0:    word_a[lane] = data[lane / 2][0];
+                    2'd1:    word_a[lane] = data[lane / 2][1];
+                    2'd2:    word_a[lane] = data[lane / 2][2];
+                    default: word_a[lane] = data[lane / 2][3];
+                endcase
                 case (slot_b[lane][3:1])
                     3'd2:    word_b[lane] = data[lane / 2][2];
                     3'd3:    word_b[lane] = data[lane / 2][3];
@@ -1092,15 +1100,35 @@ module mdct #(
         end
     end
 
+    // granted write of each bank
+    logic [7:0]  grant_address [4];
+    logic [47:0] grant_data [4];
+    logic [1:0]  grant_mask [4];
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            grant_address[bank] = pending_address[0];
+            grant_data[bank] = write_data[0];
+            grant_mask[bank] = pending_mask[0];
+            for (int lane = 1; lane < LANES; lane++) begin
+                if (grant_lane[bank] == LANE_BITS'(lane)) begin
+                    grant_address[bank] = pending_address[lane];
+                    grant_data[bank] = write_data[lane];
+                    grant_mask[bank] = pending_mask[lane];
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 4; bank++) begin
             if (bank_granted[bank]) begin
-                bank_addr[8*bank +: 8] <= pending_address[grant_lane[bank]];
+                bank_addr[8*bank +: 8] <= grant_address[bank];
             end else begin
                 bank_addr[8*bank +: 8] <= {2'b01, data_index[7:2]};
             end
-            bank_wdata[48*bank +: 48] <= write_data[grant_lane[bank]];
-            bank_wmask[2*bank +: 2] <= pending_mask[grant_lane[bank]];
+            bank_wdata[48*bank +: 48] <= grant_data[bank];
+            bank_wmask[2*bank +: 2] <= grant_mask[bank];
         end
     end
 
@@ -1108,16 +1136,28 @@ module mdct #(
     // Assertions
     // ========================================================================
 
+`ifndef SYNTHESIS
+    // Random-start simulation holds every flop at random until the first
+    // reset, so the checks wait for a cycle with the reset asserted.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // A word of the next round never lands on a round still waiting.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) | ~checks_armed)
         ~(capture_valid[3] | table_valid[3]) | ~next_ready | copy);
 
     // A result never finds its lane's previous write still waiting.
     generate
         for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) | ~checks_armed)
                 ~res_valid[lane] | (res_tag[12*lane+10 +: 2] == KIND_NONE) | ~pending[lane] | granted[lane]);
         end
     endgenerate
+`endif
 
 endmodule

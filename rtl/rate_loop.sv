@@ -354,6 +354,7 @@ module rate_loop (
     logic [4:0]  fetch_low_sum;
     logic [3:0]  fetch_class;
     logic [13:0] fifo_data [3];
+    logic [13:0] fifo_head;
     logic [1:0]  fifo_read;
     logic [1:0]  fifo_write;
     logic [2:0]  fifo_count;
@@ -377,8 +378,8 @@ module rate_loop (
     end
 
     // Only the symbol fields of a tuple are queued, the magnitudes are not.
-    assign fetch_top_a = fetch_a[fetch_levels +: 2];
-    assign fetch_top_b = fetch_b[fetch_levels +: 2];
+    assign fetch_top_a = 2'(fetch_a >> fetch_levels);
+    assign fetch_top_b = 2'(fetch_b >> fetch_levels);
     assign fetch_nonzero = {1'b0, fetch_a[14:0] != '0} + {1'b0, fetch_b[14:0] != '0};
     assign fetch_low_sum = {1'b0, fetch_a[3:0]} + {1'b0, fetch_b[3:0]};
     assign fetch_class = ((fetch_or[14:4] != '0) | fetch_low_sum[4]) ? 4'd15 : fetch_low_sum[3:0];
@@ -410,7 +411,18 @@ module rate_loop (
     assign weighted = {1'b0, context_m1, 1'b0} + {2'b00, context_m2};
     assign tuple_valid = fifo_count != '0;
     assign tuple_pop = tuple_valid & symbol_last;
-    assign {tuple_levels, tuple_top_b, tuple_top_a, tuple_nonzero, tuple_class} = fifo_data[fifo_read];
+    assign {tuple_levels, tuple_top_b, tuple_top_a, tuple_nonzero, tuple_class} = fifo_head;
+
+    // The queue has three places, so the head is picked by a loop that gives
+    // place 0 for the unused read pointer value.
+    always_comb begin
+        fifo_head = fifo_data[0];
+        for (int place = 1; place < 3; place++) begin
+            if (fifo_read == 2'(place)) begin
+                fifo_head = fifo_data[place];
+            end
+        end
+    end
 
     always_comb begin
         if (tuple_level == '0) begin
@@ -584,11 +596,18 @@ module rate_loop (
 
     assign side_bits = (tns_active == 2'b11) ? 7'd80 : (tns_active == 2'b00) ? 7'd0 : 7'd40;
 
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the unit only
+    // at clock edges.
+    logic running;
+
+    assign busy = running | ~rst_n;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
             step <= '0;
-            busy <= 1'b0;
+            running <= 1'b0;
             done <= 1'b0;
             coder_start <= 1'b0;
             budget <= '0;
@@ -608,7 +627,7 @@ module rate_loop (
             unique case (phase)
                 IDLE: begin
                     step <= '0;
-                    busy <= start;
+                    running <= start;
                     if (start) begin
                         phase <= LEVELS;
                         budget <= {nbytes, 3'b000} - 12'd57 - {5'd0, side_bits};

@@ -59,20 +59,27 @@ module scalar_unit (
         endcase
     end
 
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the unit only
+    // at clock edges.
+    logic running;
+
+    assign busy = running | ~rst_n;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             op <= OP_DIV;
             step <= '0;
-            busy <= 1'b0;
+            running <= 1'b0;
             sc_done <= 1'b0;
         end else if (sc_start) begin
             op <= sc_op;
             step <= 6'd1;
-            busy <= 1'b1;
+            running <= 1'b1;
             sc_done <= (sc_op == OP_NONE);
-        end else if (busy) begin
+        end else if (running) begin
             step <= step + 6'd1;
-            busy <= ~sc_done;
+            running <= ~sc_done;
             sc_done <= finish;
         end
     end
@@ -179,7 +186,7 @@ module scalar_unit (
             sc_result <= '0;
         end else if (sc_start) begin
             sc_result <= '0;
-        end else if (busy & finish) begin
+        end else if (running & finish) begin
             case (op)
                 OP_DIV: begin
                     if (limit) begin

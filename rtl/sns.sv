@@ -242,6 +242,13 @@ module sns #(
         endcase
     end
 
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the unit only
+    // at clock edges.
+    logic running;
+
+    assign busy = running | ~rst_n;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= P_IDLE;
@@ -251,7 +258,7 @@ module sns #(
             group <= '0;
             band <= '0;
             band_position <= '0;
-            busy <= 1'b0;
+            running <= 1'b0;
             done <= 1'b0;
         end else begin
             done <= 1'b0;
@@ -261,10 +268,10 @@ module sns #(
                 group <= '0;
                 band <= '0;
                 band_position <= '0;
-                busy <= 1'b1;
+                running <= 1'b1;
             end else begin
                 if (done) begin
-                    busy <= 1'b0;
+                    running <= 1'b0;
                 end
 
                 // band walker

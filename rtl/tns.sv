@@ -145,6 +145,13 @@ module tns #(
         endcase
     end
 
+    // The clock gate is held open while the reset is asserted. A reset that
+    // is low from power-up has no falling edge, so it clears the unit only
+    // at clock edges.
+    logic running;
+
+    assign busy = running | ~rst_n;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_phase <= L_IDLE;
@@ -155,7 +162,7 @@ module tns #(
             tap <= '0;
             drain_count <= '0;
             filter0_done <= 1'b0;
-            busy <= 1'b0;
+            running <= 1'b0;
             done <= 1'b0;
         end else begin
             done <= 1'b0;
@@ -165,10 +172,10 @@ module tns #(
                 lag <= '0;
                 step <= '0;
                 filter0_done <= 1'b0;
-                busy <= 1'b1;
+                running <= 1'b1;
             end else begin
                 if (done) begin
-                    busy <= 1'b0;
+                    running <= 1'b0;
                 end
                 case (lane_phase)
                     L_CORR: begin
@@ -373,7 +380,12 @@ module tns #(
             coarse[n] = ring[4'(n) + {rotation[3:2], 2'b00}];
         end
         for (int lane = 0; lane < 4; lane++) begin
-            window_value[lane] = coarse[3'(lane) + {1'b0, rotation[1:0]}];
+            window_value[lane] = coarse[0];
+            for (int n = 1; n < 7; n++) begin
+                if (3'(lane) + {1'b0, rotation[1:0]} == 3'(n)) begin
+                    window_value[lane] = coarse[n];
+                end
+            end
             anchor_value[lane] = held[(~cmd_step[0] ? 96 : 0) + lane*24 +: 24];
         end
         tap_coef = (cmd_tap == 4'd0) ? (16'd1 << tap_shift) : taps[1];
@@ -588,6 +600,38 @@ module tns #(
     assign pair_open = (low <= high);
     assign pair_index = side ? high : low;
 
+    // operand picks
+    logic signed [23:0] lag_pick;
+    logic signed [15:0] pred_pick;
+    logic signed [15:0] pred_mirror;
+    logic signed [23:0] stage_mirror;
+    logic signed [23:0] stage_pick;
+
+    // Every pick is a loop over the entries with a fixed default, so an index
+    // past the end gives a known value in simulation and in the netlist alike.
+    always_comb begin
+        lag_pick = '0;
+        pred_pick = 16'sd4096;
+        pred_mirror = '0;
+        stage_mirror = '0;
+        stage_pick = '0;
+        for (int n = 1; n < 9; n++) begin
+            if (order - index == 4'(n)) begin
+                lag_pick = rn[engine_filter][n];
+            end
+            if (index == 4'(n)) begin
+                pred_pick = pred[n];
+            end
+            if (order - pair_index == 4'(n)) begin
+                pred_mirror = pred[n];
+                stage_mirror = stage[n];
+            end
+            if (index + 4'd1 == 4'(n)) begin
+                stage_pick = stage[n];
+            end
+        end
+    end
+
     always_comb begin
         issue_mul = 1'b0;
         issue_dest = M_SUM;
@@ -597,8 +641,8 @@ module tns #(
         case (engine)
             E_MAC: begin
                 issue_mul = 1'b1;
-                issue_a = rn[engine_filter][order - index];
-                issue_b = (index == 4'd0) ? 16'sd4096 : pred[index];
+                issue_a = lag_pick;
+                issue_b = pred_pick;
             end
             E_UPDATE: begin
                 issue_mul = 1'b1;
@@ -606,7 +650,7 @@ module tns #(
                 if (pair_open) begin
                     issue_dest = M_PRED;
                     issue_index = pair_index;
-                    issue_a = 24'(pred[order - pair_index]);
+                    issue_a = 24'(pred_mirror);
                 end else begin
                     issue_dest = M_ERROR;
                     issue_a = mac_rounded;
@@ -616,7 +660,7 @@ module tns #(
                 issue_mul = pair_open;
                 issue_dest = M_STAGE;
                 issue_index = pair_index;
-                issue_a = stage[order - pair_index];
+                issue_a = stage_mirror;
                 issue_b = quantized;
             end
             default: begin
@@ -670,7 +714,6 @@ module tns #(
     logic signed [29:0] gain_left;
     logic signed [29:0] gain_right;
     logic signed [29:0] error_triple;
-    logic signed [23:0] stage_pick;
     logic [23:0] stage_magnitude;
     logic [23:0] stage_or;
     logic [4:0]  stage_length;
@@ -680,7 +723,6 @@ module tns #(
     assign gain_right = 30'(error) + (30'(error) <<< 1);
 
     // the step-up vector is scanned one value a cycle for its largest length
-    assign stage_pick = stage[index + 4'd1];
     assign stage_magnitude = stage_pick[23] ? (24'd0 - stage_pick) : stage_pick;
 
     always_comb begin
@@ -795,7 +837,11 @@ module tns #(
                     end
                     E_LEVEL_WAIT: begin
                         if (read_pending[2]) begin
-                            tns_coef[coef_slot*5 +: 5] <= level_index;
+                            for (int slot = 0; slot < 16; slot++) begin
+                                if (coef_slot == 5'(slot)) begin
+                                    tns_coef[slot*5 +: 5] <= level_index;
+                                end
+                            end
                             low <= 4'd1;
                             high <= order - 4'd1;
                             side <= 1'b0;
@@ -929,24 +975,24 @@ module tns #(
             taps[8] <= (engine == E_TAPS) ? tap_rounded[15:0] : taps[1];
         end
 
-        if (round_valid) begin
-            case (round_dest)
-                M_PRED: begin
-                    if (17'(pred[round_index]) + 17'(product_round) > 17'sd32767) begin
-                        pred[round_index] <= 16'sd32767;
-                    end else if (17'(pred[round_index]) + 17'(product_round) < -17'sd32768) begin
-                        pred[round_index] <= -16'sd32768;
-                    end else begin
-                        pred[round_index] <= pred[round_index] + product_round[15:0];
-                    end
+        if (round_valid & (round_dest == M_ERROR)) begin
+            error_update <= product_round;
+        end
+
+        // write-back by entry
+        for (int n = 1; n < 9; n++) begin
+            if (round_valid & (round_index == 4'(n)) & (round_dest == M_PRED)) begin
+                if (17'(pred[n]) + 17'(product_round) > 17'sd32767) begin
+                    pred[n] <= 16'sd32767;
+                end else if (17'(pred[n]) + 17'(product_round) < -17'sd32768) begin
+                    pred[n] <= -16'sd32768;
+                end else begin
+                    pred[n] <= pred[n] + product_round[15:0];
                 end
-                M_STAGE: begin
-                    stage[round_index] <= stage[round_index] + product_round[23:0];
-                end
-                default: begin
-                    error_update <= product_round;
-                end
-            endcase
+            end
+            if (round_valid & (round_index == 4'(n)) & (round_dest == M_STAGE)) begin
+                stage[n] <= stage[n] + product_round[23:0];
+            end
         end
     end
 

@@ -42,3 +42,22 @@ reason = "the scan chains are stitched after global placement"
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk_core and clk_link
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_handoff.write_gray", "u_frame_handoff.read_gray",
+        "u_frame_handoff.core_request", "u_frame_handoff.core_answer",
+        "u_frame_handoff.link_request", "u_frame_handoff.link_answer"]
+reason = "Gray-coded queue pointers and the flush handshake levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_handoff.entry"]
+to = ["u_stream_out.base", "u_stream_out.buffer", "u_stream_out.bytes", "u_stream_out.info",
+      "u_stream_out.status", "u_stream_out.words"]
+reason = "a descriptor is read only after the synchronized write pointer shows it, and stays unchanged until the read pointer passes it"
+
+# Decks
+[decks]
+extra_rules = false
