@@ -50,7 +50,7 @@ PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(wildcard $(foreach m,1P_512x64 1P_512x32 1P_512x16 1P_256x48 1P_256x32 2P_256x32,\
              $(SRAM_LEF_DIR)/RM_IHPSG13_$(m)_c2_bm_bist.lef))
 
-.PHONY: floorplan place groute route final gds ir picture check-targets clock-report corner-timing pnr-inputs
+.PHONY: floorplan place groute route final gds ir picture check-targets clock-report corner-timing placed-timing pnr-inputs
 
 # ============================================================================
 # Stages
@@ -172,3 +172,22 @@ picture:
 	  $(PNR_VIEWER) -threads $(PNR_CORES) -no_init -exit $(PNR_ROOT)/flow/picture.tcl > $(PNR_OBJECTS)/picture.log
 	@test -s $(PNR_OBJECTS)/6_final.png || { echo "pnr: no picture written"; exit 1; }
 	python3 $(PNR_ROOT)/flow/shrink_png.py $(PNR_OBJECTS)/6_final.png $(PNR_PICTURE)
+
+# ============================================================================
+# Placed timing at the base and the ECO period
+# ============================================================================
+
+PNR_PLACED_TABLE = $(PNR_REPORTS)/3_placed_timing.txt
+
+placed-timing:
+	@test -s $(PNR_RESULTS)/3_5_place_dp.odb || { echo "pnr: no placed database"; exit 1; }
+	printf '%-8s %10s %10s %10s %10s\n' period placed_ns placed_tns repaired_ns repaired_tns > $(PNR_PLACED_TABLE).part
+	for period in 8.680 8.333; do \
+	  CLOCK_LEFS="$(PNR_LEFS)" CLOCK_LIBS="$(PNR_CORNER_LIBS_slow)" PLACED_ODB=$(PNR_RESULTS)/3_5_place_dp.odb \
+	  CLOCK_SDC=$(PNR_ROOT)/flow/constraints/lc3e.sdc PLACED_PERIOD=$$period PLACED_TABLE=$(PNR_PLACED_TABLE).part \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(PNR_EXE) -threads $(PNR_CORES) -exit $(PNR_ROOT)/flow/placed_timing.tcl \
+	  > $(PNR_OBJECTS)/3_placed_timing_$$period.log 2>&1 || { tail -5 $(PNR_OBJECTS)/3_placed_timing_$$period.log; exit 1; }; \
+	done
+	mv $(PNR_PLACED_TABLE).part $(PNR_PLACED_TABLE)
+	cat $(PNR_PLACED_TABLE)
