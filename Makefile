@@ -113,8 +113,40 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff:
+# The whole block from a clean checkout to GDS, the sign-off command and the
+# project's own checks; every step runs, and the last line counts them.
+FINAL_NETLIST ?= $(PLACED_DIR)/6_final.v
+SIGNOFF_STEPS := tables signoff-run fourstate final-scan-shift macro-registers final-targets
+
+.PHONY: signoff-signoff-run signoff-tables signoff-fourstate signoff-final-scan-shift \
+        signoff-macro-registers signoff-final-targets
+signoff-tables: test-tables
+signoff-fourstate: test-fourstate
+signoff-macro-registers: test-macro-registers
+
+signoff-signoff-run: $(SYNTH_NETLIST)
+	$(MAKE) gds clock-report corner-timing placed-timing picture
 	signoff run $(SIGNOFF)
+
+signoff-final-scan-shift:
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+
+signoff-final-targets:
+	python3 checks/targets.py --work $(BUILD)/flow
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory signoff-$$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/place_check $(BUILD)/flow $(BUILD)/signoff

@@ -14,6 +14,8 @@ UTILIZATION_TOLERANCE = 1.5
 OUTLINE = 1.5
 OUTLINE_TOLERANCE = 0.01
 SKEW_NS = 0.2
+PLANNED_CELLS = 33000
+CELLS_TOLERANCE = 0.10
 CLOCKS = ["clk_core", "clk_link"]
 CORNERS = ["slow", "typical", "fast"]
 PLATFORM = "ihp-sg13g2/lc3e/base"
@@ -211,6 +213,23 @@ def check_clocks(table, args):
                       "none", "info")
 
 
+# "About 33,000 cells" is read as within 10 %.
+def check_cells(table, args):
+    values = {}
+    with open(args.synth_summary) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2:
+                values[words[0]] = words[1]
+    if "cells" not in values:
+        raise Unparsed(f"{args.synth_summary} gives no cell count")
+    cells = int(values["cells"])
+    low = PLANNED_CELLS * (1 - CELLS_TOLERANCE)
+    high = PLANNED_CELLS * (1 + CELLS_TOLERANCE)
+    table.add("cells", "-", "-", f"{cells:,} at LANES {values.get('lanes', '?')}",
+              f"about {PLANNED_CELLS:,}", "pass" if low <= cells <= high else "MISS")
+
+
 def main():
     parser = argparse.ArgumentParser(description="layout targets that sign-off does not measure")
     parser.add_argument("--work", default="build/flow", help="work folder of the layout flow")
@@ -220,6 +239,7 @@ def main():
     parser.add_argument("--floorplan-log")
     parser.add_argument("--clock-table")
     parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--synth-summary", default="build/synth/summary.txt")
     args = parser.parse_args()
 
     results = os.path.join(args.work, "results", PLATFORM)
@@ -236,12 +256,13 @@ def main():
 
     table = Table()
     try:
-        for path in [args.final_def, args.placed_def, args.vars, args.floorplan_log] + args.lef:
+        for path in [args.final_def, args.placed_def, args.vars, args.floorplan_log, args.synth_summary] + args.lef:
             if not os.path.isfile(path):
                 raise Unparsed(f"no file {path}")
         masters, site = read_lef(args.lef)
         check_floorplan(table, args, masters, site)
         check_clocks(table, args)
+        check_cells(table, args)
     except (Unparsed, OSError, ValueError, IndexError) as error:
         table.add("input", "-", "-", str(error), "readable", "UNPARSED")
 

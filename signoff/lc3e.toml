@@ -55,7 +55,8 @@ reason = "Gray-coded queue pointers and the flush handshake levels, each through
 scheme = "qualified"
 from = ["u_frame_handoff.entry"]
 to = ["u_stream_out.base", "u_stream_out.buffer", "u_stream_out.bytes", "u_stream_out.info",
-      "u_stream_out.status", "u_stream_out.words"]
+      "u_stream_out.status", "u_stream_out.words",
+      "u_fbuf_ram0.b_req_addr", "u_fbuf_ram0.b_req_en", "u_fbuf_ram1.b_req_addr", "u_fbuf_ram1.b_req_en"]
 reason = "a descriptor is read only after the synchronized write pointer shows it, and stays unchanged until the read pointer passes it"
 
 # Decks
