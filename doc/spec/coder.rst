@@ -15,7 +15,7 @@ buffer of the channel. Tuple t holds the values q[2t] and q[2t+1].
 4.8.1 Symbols and states
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a tuple with magnitudes a = |q[2t]| and b = |q[2t+1]|, the number of
+For a tuple with magnitudes a = abs(q[2t]) and b = abs(q[2t+1]), the number of
 escape levels E is 0 when the bitwise OR of a and b is below 4, and
 floor(log2(a OR b)) - 1 otherwise, so that a / 2^E and b / 2^E are at most
 3. The tuple is coded as E escape symbols (symbol 16) followed by the final

@@ -28,7 +28,7 @@ filters (section 4.2) and 8 bits cover the termination of the coder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spectrum is split into 60 blocks of eight values. For block b the peak
-m_b is the largest |X[k]| for 8b <= k < 8b + 8, and its level is
+m_b is the largest magnitude of X[k] for 8b <= k < 8b + 8, and its level is
 
     L_b = 16 n + f + 16,  with n = floor(log2 m_b), f = floor(16 m_b / 2^n) - 16,
 
@@ -53,7 +53,7 @@ signals.
 Gain index g has the mantissa G(g), entry g of the gain table, and the shift
 h = 15 + floor(g / 8). With the product
 
-    P = |X[k]| G(g) + 3 * 2^(h-3),
+    P = abs(X[k]) G(g) + 3 * 2^(h-3),
 
 the quantized value is q[k] = sign(X[k]) min(floor(P / 2^h), 32767). The
 constant is the rounding offset of 0.375 of a step. P is below 2^45 and is
