@@ -74,7 +74,7 @@ test-tables:
 	cd model && python3 check_tables.py
 	cd model && ! python3 check_tables.py --plant > /dev/null
 test-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 test-place:
 	$(MAKE) place
