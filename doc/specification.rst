@@ -281,3 +281,22 @@ same channel starts that stage again. They are listed in the stage sections.
 ============================
 
 .. include:: spec/handoff.rst
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit b105c1c. A later change needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``. The sizes
+at the freeze are listed in the following table, so that the outline can
+join the specification's limits.
+
+==========================================  ==================================
+Item                                        Value at the freeze
+==========================================  ==================================
+synthesized cells (logic cells)             81,551 (76,493)
+synthesized standard-cell area              1.256 mm2
+standard-cell area at global placement      1.527 mm2 (scan flops swapped in)
+macro area (15 macros)                      1.376 mm2
+core, 56 % utilization at 1.5:1             2,787.84 x 1,859.76 um
+die, with the ring margin                   2,828.16 x 1,905.12 um
+==========================================  ==================================
