@@ -85,8 +85,10 @@ fields that the testbench predicts itself.
 ===========================  ==========================  ==================================================
 Field                        Packets                     Treatment
 ===========================  ==========================  ==================================================
-header bits 15:0             frame packets               not compared, read as the frame's cycle count
-status words 4 to 6          statistics status           not compared, read as the stage cycle counts
+header bits 15:0             frame packets               not compared, held to 1 to 12,000 cycles and read
+                                                         as the frame's cycle count
+status words 4 to 6          statistics status           not compared, held to the schedule as section 1.6
+                                                         gives
 header bits 29:25            all packets                 compared with the testbench's own count per kind
                                                          (channel 0, channel 1, status) since the last link
                                                          reset, because the case files count from 0 in
@@ -157,7 +159,36 @@ idle_between           the cycle after a taken TLAST has ``tvalid`` low
 valid_known            ``tvalid`` is never unknown
 =====================  ==========================================================================
 
-1.6 Watchdog
+1.6 Stage cycle counts
+----------------------
+
+The stage cycle counts of a statistics status (code 0x00) depend on the
+RTL's timing, so they are held to the schedule of the specification,
+section 4, instead of the model. Every count must stay within the limit of
+the following table.
+
+==========================  ========  ===============================================
+Count                       Word      Limit, ``clk_core`` cycles
+==========================  ========  ===============================================
+rate loop with the coder    4, high   3,800
+channel frame               4, low    12,000
+TNS                         5, high   2,200
+LTPF                        5, low    3,800
+MDCT                        6, high   3,520 (windowing 520, FFT and twiddles 3,000)
+SNS                         6, low    1,000
+==========================  ========  ===============================================
+
+When a frame packet of the present sequence has been seen since the last
+reset, the counts belong to the channel frame of the last such packet, and
+three further rules apply. Every count is above 0, the channel frame count
+equals the cycle count in that packet's header, and the channel frame is at
+least as long as MDCT, SNS and TNS together with the longer of the LTPF and
+the rate loop, because these stages run in turn. A core reset and a link
+reset both leave the last frame unknown until the next frame packet,
+because a frame that is coded and then dropped in the flush is never seen.
+Before that packet only the limits are checked.
+
+1.7 Watchdog
 ------------
 
 Every run ends with a failure when it has not finished after 6 ms of
@@ -196,6 +227,11 @@ Packet                             Expected answer
 byte budget of 100 bytes           status with code 0x00
 statistics request                 status with code 0x00 and 7 words
 byte budget of 19 or 401 bytes     status with code 0x04, budget unchanged
+byte budget of 19 or 401 bytes     status with code 0x04, budget unchanged
+with its payload 40 cycles after
+the header
+one-beat table load with a count   status with code 0x03, no table word written
+of 250 (header word 0x000000FA)
 operation 7                        status with code 0x01
 PCM frame of 100 or 481 beats      no frame, one more frame counted as dropped
 one-beat PCM packet                discarded after a core reset
@@ -251,6 +287,9 @@ Plusargs                       Sequence and checks                              
 ``+test=malformed +seed=8``    Built wrong-length frames and bad packets of section 2.2 with their       R13, R19,
                                status, the ``malformed`` case, then a core reset in a PCM frame after    resynchronization
                                which the host ends the frame instead of sending the one-beat packet.
+                               Each late-payload budget follows four one-beat table loads, so the
+                               input buffer holds only words that read as a valid budget while the
+                               payload is awaited.
 =============================  ========================================================================  ===============
 
 The checks of section 1.4 act at every reset of every run.
@@ -276,10 +315,12 @@ Line                                  Value
 ====================================  =============================================================================
 
 The run fails when no frame packet, no measured frame or no statistics status
-gave its figure. Because PCM beats beyond the first 64 of a frame wait until
-the previous frame is coded, every frame of ``workload`` finds the encoder
-idle at its last beat while the encoder still works on eight frames in a row,
-so the run also gives the switching activity for power.
+gave its figure, or when the stage counts were not checked against a frame
+packet as section 1.6 gives. Because PCM beats beyond the first 64 of a
+frame wait until the previous frame is coded, every frame of ``workload``
+finds the encoder idle at its last beat while the encoder still works on
+eight frames in a row, so the run also gives the switching activity for
+power.
 
 5 Build
 =======
@@ -309,8 +350,9 @@ the PDK's primitive file beside its cell file:
 Every check was seen failing once. The checks of the testbench itself were
 run against a behavioral stand-in of the block that could be told to break
 one rule at a time, and the comparison and the file checks also against the
-RTL with corrupted case files. The failures seen are listed in the following
-table.
+RTL with corrupted case files. The stage-count checks and the late budget
+payload were seen failing against the RTL with one change made in a copy of
+a single file. The failures seen are listed in the following table.
 
 =============================================  ==================================================================
 Bad input                                      Failure seen
@@ -332,4 +374,49 @@ sequence numbers kept over a link reset        ``header 88101000 carries sequenc
 dropped count one too high                     ``packet 0 on m_axis differs from boot packet 0``
 no idle cycle between two packets              assertion ``idle_between``
 a byte outside ``tkeep`` not 0                 assertion ``zero_outside_keep``
+stage counts never captured (all 0)            ``statistics status gives no cycle count of the MDCT, SNS, TNS,
+                                               LTPF, rate loop with the coder, channel frame``
+MDCT count 1,000 cycles too high               ``statistics status gives 4091 cycles of the MDCT, above its 3520``
+SNS count of 999 cycles                        ``statistics status gives stages of 8969 cycles in a channel frame
+                                               of 8888``
+channel frame count one too high               ``statistics status gives a channel frame of 8889 cycles, the last
+                                               frame packet 8888``
+frame header with a cycle count of 0           ``frame header 00a00000 gives a channel frame of 0 cycles``
+budget of channel 1 taken from a stale input   ``packet 17 on m_axis differs from bench packet 12``, with budget
+buffer entry while the payload is awaited      250 in place of 100 in status word 2
 =============================================  ==================================================================
+
+7 Mutants without an effect at the ports
+========================================
+
+Four mutants that the sign-off mutant check leaves alive change nothing at
+the ports under any input sequence that the interface allows, so no test of
+this testbench can catch them. They are listed in the following table with
+the reason for each.
+
+==============================  ==============================================================================
+Mutant                          Why no port can show it
+==============================  ==============================================================================
+``rtl/mdct.sv:1117``, bit 0 of  The inverted mask is used only when lane 1 writes bank 2. An odd lane writes
+``pending_mask[lane]``          only in the post-twiddle, the high half of word 239 - k, whose bank is
+inverted for lane 1 in the      (3 - q1) mod 4. The pairs take the jobs of a pass in turn and q1 steps
+mask of bank 2                  fastest, so with four lanes pair 0 runs only the jobs of even q1 and lane 1
+                                writes banks 3 and 1 alone. The schedule does not depend on the data, and
+                                every pass has an even number of jobs, so this holds in every frame.
+``rtl/sram_2p.sv:48``, port B   The extra reads during the link-side clear leave the frame buffer
+enable of ``u_fbuf_ram0`` set   unchanged, because port B never writes. Their data is captured into the
+instead of cleared during the   wrapper's read register once, at the second ``clk_link`` edge after the
+link-side clear                 clear ends, which is the edge at which the link domain leaves its reset.
+                                The stream output takes read data only three cycles after a read of its
+                                own, and that read captures new data first.
+``rtl/sram_1p.sv:42``, read     The macro is not enabled during the clear, so the capture only copies its
+capture of ``u_spec_ram3`` set  last output into the read register, at the latest one edge after the clear
+instead of cleared during the   ends, while the core domain is still in its second reset step. Every owner
+core-side clear                 of the banks takes their data only in the third cycle after a request of
+                                its own (specification, section 7), and that request captures new data first.
+``rtl/lane_array.sv:235``,      ``busy`` only opens the lane array's clock gate. With the gate always open,
+``busy`` held at 1              an idle lane carries a zero operand with acc = 1, so the accumulator keeps
+                                its value, and the result registers that follow are read only with
+                                ``res_valid``, which follows the commands exactly as before. Only the clock
+                                power of the lane array changes.
+==============================  ==============================================================================

@@ -86,4 +86,4 @@ mutants caught              90 % of all, 85 % of control
 
 The kit's extra DRC rules and the density rules were not run (over 10,000
 cells), and the gate-level runs used cells without delays. Six mutants
-survived within the bar.
+survived within the bar; R07 gives their answers.

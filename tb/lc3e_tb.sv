@@ -21,6 +21,14 @@ module lc3e_tb;
     localparam int  OUT_DEPTH      = 8192;
     localparam int  MAX_ERRORS     = 10;
 
+    // stage budgets and the channel frame limit, in clk_core cycles
+    localparam int MDCT_BUDGET = 3520;
+    localparam int SNS_BUDGET  = 1000;
+    localparam int TNS_BUDGET  = 2200;
+    localparam int LTPF_BUDGET = 3800;
+    localparam int RATE_BUDGET = 3800;
+    localparam int FRAME_LIMIT = 12000;
+
     // entry states of the expected list
     localparam int REQUIRED = 0;
     localparam int OPTIONAL = 1;
@@ -146,6 +154,10 @@ module lc3e_tb;
     bit          stage_seen;
     int          packets_seen;
     bit          record_figures;
+    int          last_frame_cycles;
+    bit          last_frame_known;
+    int          reset_boundary;
+    int          stats_checked;
 
     int          ch1_started;
     real         ch0_start_time;
@@ -193,6 +205,7 @@ module lc3e_tb;
     int          pkt_entry_first [$];
     int          pkt_entry_count [$];
     bit          pkt_frame_idle [$];
+    int          pkt_pause [$];
 
     // expected beats are {2'b0, tuser, tlast, tkeep, tdata}
     logic [39:0] exp_beats [$];
@@ -216,6 +229,7 @@ module lc3e_tb;
         pkt_entry_first.push_back(-1);
         pkt_entry_count.push_back(0);
         pkt_frame_idle.push_back(1'b0);
+        pkt_pause.push_back(0);
         return pkt_first.size() - 1;
     endfunction
 
@@ -591,6 +605,15 @@ module lc3e_tb;
                     return;
                 end
             end
+            if (beat == 1) begin
+                repeat (pkt_pause[packet]) begin
+                    idle_beat();
+                    @(negedge clk_core);
+                    if (host_stop) begin
+                        return;
+                    end
+                end
+            end
             while (host_hold && is_pcm(packet) && (beat == 0 || beat == pkt_length[packet] - 1)) begin
                 idle_beat();
                 @(negedge clk_core);
@@ -687,6 +710,10 @@ module lc3e_tb;
         stage_seen = 1'b0;
         packets_seen = 0;
         record_figures = 1'b0;
+        last_frame_cycles = 0;
+        last_frame_known = 1'b0;
+        reset_boundary = 0;
+        stats_checked = 0;
         ch1_started = 0;
         core_low_edges = 0;
         core_high_edges = 0;
@@ -880,6 +907,67 @@ module lc3e_tb;
         end
     endfunction
 
+    function automatic int stage_limit(int stage);
+        case (stage)
+            0:       return MDCT_BUDGET;
+            1:       return SNS_BUDGET;
+            2:       return TNS_BUDGET;
+            3:       return LTPF_BUDGET;
+            4:       return RATE_BUDGET;
+            default: return FRAME_LIMIT;
+        endcase
+    endfunction
+
+    function automatic string stage_name(int stage);
+        case (stage)
+            0:       return "MDCT";
+            1:       return "SNS";
+            2:       return "TNS";
+            3:       return "LTPF";
+            4:       return "rate loop with the coder";
+            default: return "channel frame";
+        endcase
+    endfunction
+
+    // The counts are masked in the comparison, so they are held to the
+    // schedule here. A frame that a link reset dropped after coding, or one
+    // lost in a core reset, leaves the last frame unknown until the next
+    // frame packet of the new sequence.
+    function automatic void check_stage_counts();
+        int serial_cycles;
+        string missing;
+        for (int stage = 0; stage < 6; stage++) begin
+            if (stage_cycles[stage] > stage_limit(stage)) begin
+                fail($sformatf("statistics status gives %0d cycles of the %s, above its %0d", stage_cycles[stage],
+                               stage_name(stage), stage_limit(stage)));
+            end
+        end
+        if (!last_frame_known) begin
+            return;
+        end
+        missing = "";
+        for (int stage = 0; stage < 6; stage++) begin
+            if (stage_cycles[stage] == 0) begin
+                missing = {missing, (missing == "") ? "" : ", ", stage_name(stage)};
+            end
+        end
+        if (missing != "") begin
+            fail({"statistics status gives no cycle count of the ", missing});
+            return;
+        end
+        if (stage_cycles[5] != last_frame_cycles) begin
+            fail($sformatf("statistics status gives a channel frame of %0d cycles, the last frame packet %0d",
+                           stage_cycles[5], last_frame_cycles));
+        end
+        serial_cycles = stage_cycles[0] + stage_cycles[1] + stage_cycles[2]
+                   + (stage_cycles[3] > stage_cycles[4] ? stage_cycles[3] : stage_cycles[4]);
+        if (serial_cycles > stage_cycles[5]) begin
+            fail($sformatf("statistics status gives stages of %0d cycles in a channel frame of %0d", serial_cycles,
+                           stage_cycles[5]));
+        end
+        stats_checked++;
+    endfunction
+
     function automatic void packet_figures(int entry);
         logic [31:0] header;
         int source;
@@ -887,6 +975,10 @@ module lc3e_tb;
         if (!header[31]) begin
             if (int'(header[15:0]) > frame_cycles_max) begin
                 frame_cycles_max = int'(header[15:0]);
+            end
+            if (entry >= reset_boundary) begin
+                last_frame_cycles = int'(header[15:0]);
+                last_frame_known = 1'b1;
             end
             source = exp_source[entry];
             if (header[30] && source >= 0 && record_figures && pkt_frame_idle[source]) begin
@@ -903,6 +995,7 @@ module lc3e_tb;
             stage_cycles[4] = int'(obs_beats[5][31:16]);
             stage_cycles[5] = int'(obs_beats[5][15:0]);
             stage_seen = 1'b1;
+            check_stage_counts();
         end
     endfunction
 
@@ -919,6 +1012,9 @@ module lc3e_tb;
         end
         if (!header[31] && (header[24:16] < 20 || header[24:16] > 400)) begin
             fail($sformatf("frame header %h gives %0d bytes", header, header[24:16]));
+        end
+        if (!header[31] && (header[15:0] == 0 || header[15:0] > FRAME_LIMIT)) begin
+            fail($sformatf("frame header %h gives a channel frame of %0d cycles", header, header[15:0]));
         end
         if (header[31] && header[11:8] != 4'h0) begin
             fail($sformatf("status header %h has bits 11:8 set", header));
@@ -1035,6 +1131,8 @@ module lc3e_tb;
         // the link side, and show its first beat up to 3 cycles later.
         purge_limit = exp_first.size();
         purge_time = $realtime + 5.0 * core_period + 7.0 * LINK_PERIOD;
+        reset_boundary = exp_first.size();
+        last_frame_known = 1'b0;
         state_after_reset();
         wait (!host_busy);
     endtask
@@ -1061,6 +1159,7 @@ module lc3e_tb;
         trace("link_rst_n falls");
         counts_loose = 1'b1;
         link_marking = 1'b1;
+        last_frame_known = 1'b0;
         all_optional(1'b1);
     endtask
 
@@ -1614,6 +1713,23 @@ module lc3e_tb;
         play(packet, 1, 50.0);
         packet = bench_config(header_word(OP_BUDGET, 2'd1, 0, 1), 1, 32'd401, 1'b1, 4);
         play(packet, 1, 50.0);
+
+        // An out-of-range budget whose payload comes 40 cycles after its
+        // header, so the input buffer runs empty in between. The four beats
+        // before it are one-beat table loads (code 0x03) whose header reads
+        // as a valid budget of 250 with TUSER and TLAST, so a stale buffer
+        // entry taken as the payload shows in the status.
+        for (int channel = 0; channel < 2; channel++) begin
+            for (int index = 0; index < 4; index++) begin
+                packet = bench_config(header_word(OP_LOAD, 2'd0, 0, 250), 0, 32'd0, 1'b1, 3);
+                play(packet, 1, 50.0);
+            end
+            packet = bench_config(header_word(OP_BUDGET, 2'(channel), 0, 1), 1, (channel == 0) ? 32'd19 : 32'd401,
+                                  1'b1, 4);
+            pkt_pause[packet] = 40;
+            play(packet, 1, 50.0);
+        end
+
         packet = bench_config(header_word(OP_STATS, 2'd0, 0, 0), 0, 32'd0, 1'b1, 0);
         play(packet, 1, 50.0);
 
@@ -1705,7 +1821,8 @@ module lc3e_tb;
         if (required_left() > 0) begin
             fail($sformatf("%0d expected packets never appeared", required_left()));
         end
-        note($sformatf("%0d packets on m_axis, %0d input beats taken", packets_seen, in_accepted));
+        note($sformatf("%0d packets on m_axis, %0d input beats taken, %0d statistics checked", packets_seen,
+                       in_accepted, stats_checked));
 
         if (test_name == "workload") begin
             if (frame_cycles_max == 0) begin
@@ -1714,7 +1831,7 @@ module lc3e_tb;
             if (latency_frames == 0) begin
                 fail("no frame found the encoder idle, so no latency was measured");
             end
-            if (!stage_seen) begin
+            if (!stage_seen || stats_checked == 0) begin
                 fail("no statistics status packet gave the stage counts");
             end
             $display("FIGURE frame_cycles %0d", frame_cycles_max);
