@@ -106,6 +106,8 @@ export POST_CTS_SDC           = $(FLOW_DIR)/constraints/lc3e_cts.sdc
 # Routing
 # ============================================================================
 
+# Global routing holds the Metal2 pin reserve back only over the cell rows.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pin_reserve.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
 # Decap cells break rule M1.b of the kit's deck, so rows are filled with

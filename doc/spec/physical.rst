@@ -196,12 +196,12 @@ of the register tree, on a leaf buffer of its own.
 Corner    Clock      Registers  Latency,      Latency,      Skew, ns    SRAM    SRAM
                                 least, ns     mean, ns                  pins    offset, ns
 ========  =========  =========  ============  ============  ==========  ======  ==========
-slow      clk_core   13,445     2.046         2.163         0.229       15      -0.099
-slow      clk_link   363        0.801         0.813         0.025       2       -0.066
-typical   clk_core   13,445     1.325         1.405         0.146       15      -0.065
-typical   clk_link   363        0.511         0.515         0.012       2       -0.040
-fast      clk_core   13,445     0.898         0.957         0.102       15      -0.039
-fast      clk_link   363        0.343         0.347         0.009       2       -0.024
+slow      clk_core   12,471     2.110         2.229         0.264       15      -0.163
+slow      clk_link   363        0.687         0.698         0.024       2       -0.115
+typical   clk_core   12,471     1.371         1.453         0.162       15      -0.103
+typical   clk_link   363        0.439         0.446         0.013       2       -0.071
+fast      clk_core   12,471     0.941         0.996         0.130       15      -0.065
+fast      clk_link   363        0.295         0.300         0.011       2       -0.046
 ========  =========  =========  ============  ============  ==========  ======  ==========
 
 The timer's own skew figure for ``clk_core`` is larger (1.32 ns at the slow
@@ -293,6 +293,45 @@ east corners of ``u_fbuf_ram0``, one to five a gcell edge, and every one of
 those edges has free tracks beyond the reserve. The tightest region lies at
 the east end of the spectrum cluster.
 
+The netlist of the area pass overflowed again, by 214 tracks on 171 gcell
+edges, 130 of them on Metal2, and 89 of the 157 crowded gcells lay in the
+vertical channel and at its two ends. Most routes there carry read data.
+The registers that capture the outputs of the spectrum banks and of
+``u_freq_ram`` are placed north of the cluster, beside the logic that reads
+them, so every read bit crosses the channel on Metal2 or Metal4, and those
+of ``u_freq_ram`` cross it from end to end. The channel, the 20 um
+keep-outs at its ends and the margin between core and die have no rows and
+no pins, yet the router held 35 % of their Metal2 back for pin access.
+Global routing now holds the Metal2 reserve back only over the core,
+outside the channel and its end keep-outs. Placement still sees the
+reserve everywhere, so the placement is unchanged.
+
+The first global route of the current synthesis is compared in the
+following table, before and after the change.
+
+=========================================  ==============  ==============
+Figure                                     Reserve         Reserve over
+                                           everywhere      the core only
+=========================================  ==============  ==============
+Tracks over capacity                       214             22
+Gcell edges over capacity                  171             20
+Tracks over capacity on Metal2             130             5
+Crowded gcells in or at the channel        89              5
+Tracks over capacity after antenna diodes  160             53
+=========================================  ==============  ==============
+
+The second column comes from a run of this change with a trial clock
+tree. The current layout, with the tree of section 8.6, had 23 tracks over
+capacity on 18 gcell edges after its first global route. No gcell edge over capacity is short of tracks, and
+the detailed route still ends without violations in the same time. The
+remaining overflow lies north of ``u_spec_ram0`` on Metal3, at the corners
+of the keep-outs of the spectrum banks, and in the core margin beside
+``u_fbuf_ram0``, where the routes between its read registers and the
+stream output pass its east end. The antenna diodes add most of theirs in
+that margin and along the north edge of ``u_fbuf_ram0``. The tightest
+region now lies in the vertical channel (110 % of what the detailed router
+can fill).
+
 8.10 Detailed route and final layout
 ------------------------------------
 
@@ -314,11 +353,11 @@ Figure                                     Value
 =========================================  ==================
 Router violations after detailed route     0
 Antenna violations after repair            0
-Standard cells, fill excluded              116,719
-Cell area, fill excluded                   1.797 mm2
+Standard cells, fill excluded              101,922
+Cell area, fill excluded                   1.619 mm2
 Utilization, cells and macros              57.8 %
-Setup slack, slow corner, 8.680 ns         0.646 ns
-Hold slack, fast corner, both modes        0.064 ns
+Setup slack, slow corner, 8.680 ns         0.661 ns
+Hold slack, fast corner, both modes        0.044 ns
 =========================================  ==================
 
 The files of the final layout are listed in the following table, under
