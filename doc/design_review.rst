@@ -47,9 +47,9 @@ R7     The first frames after boot read PCM and    moderate  The table commit cl
                                                                                                              runs from random starts
 R8     Two 128-word slots filled the frame         moderate  Slots of 100 words at 0 and 100, status at      ``budget`` (400 bytes) and
        buffer and left no room for status.                   200 to 255.                                     ``config``
-R9     The middle band held 2,392 um of macros     serious   ``u_qspec_ram`` stands above the frame          floorplan check in CI and
-       in a 2,320 um core.                                   buffers, and the bank cluster spans about 280   global route without overflow
-                                                             to 1,560 um.                                    in the macro channels
+R9     The middle band held 2,392 um of macros     serious   ``u_qspec_ram`` stands above the frame          floorplan check in CI; global
+       in a 2,320 um core.                                   buffers, and the bank cluster spans about 280   route of the macro channels
+                                                             to 1,560 um.                                    (runs R02, R04 and R08)
 R10    Clock gates on every unit stopped the link  serious   Only datapath units are gated. Port             ``idle`` (long idle on both
        side's pointer synchronizers, so no packet            registers, synchronizers and hand-off state     streams), crossings check of
        left.                                                 run on free clocks.                             the sign-off
@@ -64,8 +64,8 @@ R12    An asynchronous reset shortly after a       moderate  Macro address and d
 R13    A core reset in mid-packet left             moderate  After a reset or a malformed beat, the input    ``core_reset``, ``malformed``
        ``stream_in`` parsing table data as a                 discards beats through the next TLAST, and the
        header.                                               frame length is checked.
-R14    RTL cut to 5% of 8.680 ns leaves paths at   moderate  Long paths are cut until placed slack is        placed timing at 8.333 ns in
-       9% of the 8.333 ns ECO period.                        within 5% of the 120 MHz period.                ``runs/``
+R14    RTL cut to 5% of 8.680 ns leaves paths at   moderate  Long paths are cut until placed slack is        placed timing at 8.680 and
+       9% of the 8.333 ns ECO period.                        within 5% of the 120 MHz period.                8.333 ns (run R06)
 R15    A core reset asserted asynchronously just   serious   The core reset is sampled by the clock. The     netlist check of R12;
        before an edge could clear a table load's             first step forces every macro enable off and    ``core_reset`` during a table
        address counter while the address                     the rest of the domain is cleared two cycles    load, then the cut load sent
