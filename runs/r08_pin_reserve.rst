@@ -56,3 +56,19 @@ registers kept on the macros' pin sides.
 A trial clock tree with one leaf buffer size and a 0.15 ns skew bound gave
 0.192 ns of skew, but only by chance above the leaves, with 409 inverters
 in the tree and 16 ps less hold, so it was not adopted.
+
+4 Sign-off
+==========
+
+The sign-off command ran in full on this layout (run 8) and ended with
+these lines::
+
+    PASS  drc          3 of 3 items passed, 1739 s
+    PASS  lvs          15 of 15 items passed, 1754 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lc3e: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack was +0.593 ns at 8.680 ns and hold slack +0.010 ns at the fast
+corner, static drop 0.089 %, and power 60.5 mW on the workload. The
+project's own targets still miss the cell count, the slow-corner skew and
+the remaining overflow, so the block is not signed off.

@@ -24,6 +24,7 @@ Run     RTL            Stage reached     WNS, ns    TNS, ns    Hold, ns   Overfl
 5       b105c1c        final, GDS        +0.691     0          +0.054     214 (2)   0       1.61        R06
 6       b105c1c        sign-off, full    +0.351     0          +0.043     n/a       0 (3)   1.61        R06
 7       2ccc353        final, GDS        +0.661     0          +0.044     23        0       1.61        R08
+8       2ccc353        sign-off, full    +0.593     0          +0.010     n/a       0 (3)   1.62        R08
 ======  =============  ================  =========  =========  =========  ========  ======  ==========  ======
 
 Notes to the table:
