@@ -1,7 +1,7 @@
 # lc3e: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                        # ceiling: twice the planned 33,000 cells
+cells = 66000                        # twice the first planned 33,000; synthesis is held to 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0                    # static drop on each rail
@@ -79,3 +79,8 @@ max = 12000
 [[goal]]
 figure = "bench_frame_latency_ns"    # FIGURE frame_latency_ns: last PCM word of a frame to TLAST of its second channel
 max = 250000
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"              # 2,828.16 x 1,905.12 um: core at 56 % utilization and 1.5:1, with the ring margin
+max = 5388000
