@@ -35,6 +35,12 @@ module lc3e #(
 
     localparam int DESC_BITS = 42;
 
+    // SNS and TNS are written for exactly four lanes, and the MDCT does not
+    // build at an odd count, so any other value stops elaboration.
+    if (LANES != 4) begin : g_lanes_check
+        $error("lc3e: LANES is %0d, and only 4 builds, passes the testbench and meets the cycle budget", LANES);
+    end
+
     // ========================================================================
     // Resets
     // ========================================================================
