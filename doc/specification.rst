@@ -104,6 +104,54 @@ The wrappers ``sram_1p`` and ``sram_2p`` hold the SRAM macros,
 ``reset_sync`` the reset synchronizers. ``lc3e`` is the top and holds the
 memory multiplexers.
 
+3.1 Planned size
+----------------
+
+The first plan estimated about 33,000 cells. The first synthesis of the
+complete RTL gave 110,347 cells (``runs/r01_first_synthesis.rst``), and three
+area passes brought it to the frozen netlist (``runs/r03_area_pass.rst``).
+The planned size is therefore the frozen netlist's, listed in the following
+table.
+
+=====================================  ================  ===================
+Item                                   First estimate    Planned (frozen)
+=====================================  ================  ===================
+cells, buffers and ties included       about 33,000      81,551
+logic cells                            not estimated     76,493
+=====================================  ================  ===================
+
+The estimate missed for two reasons. The kit's flip-flops have no enable
+pin, so every held register bit costs a multiplexer, and registers make up
+about half of the logic area. The MDCT's second operand and coefficient set,
+the four 24 x 16 lane multipliers, the TNS recursion engine and the coder's
+symbol queues also hold more state than the estimate allowed for.
+
+A synthesized netlist must stay within 2 % of the planned cell count
+(79,920 to 83,182 cells), so that growth or a lost unit shows. The
+specification's ceiling of 66,000 cells is unchanged. Sign-off holds the
+logic cells to 1.5 times that ceiling (99,000).
+
+3.2 Lane count
+--------------
+
+``LANES`` = 4 is the only value that builds, passes the testbench and meets
+the cycle budget, as the following table shows. Elaboration stops with an
+error message at any other value.
+
+=======  ==================================  ===========================================
+LANES    Synthesis (cells)                   Testbench and cycle budget
+=======  ==================================  ===========================================
+2        builds (65,787)                     SNS and TNS run four lanes only, and the
+                                             MDCT and LTPF alone pass 12,000 cycles
+3        MDCT refused                        as for 2
+4        builds (81,551)                     passes, 9,261 cycles per channel frame
+5        MDCT refused                        SNS and TNS run four lanes only
+6        builds (93,186)                     SNS and TNS run four lanes only
+=======  ==================================  ===========================================
+
+The counts for 2 and 6 are from the sweep of ``runs/r01_first_synthesis.rst``
+on the RTL before the freeze.
+
 4 Schedule
 ==========
 
@@ -219,7 +267,7 @@ each stage may use while it owns the banks.
 6 Lane array
 ============
 
-The lane array holds ``LANES`` lanes (4, accepted 2 to 6). Each lane takes one
+The lane array holds ``LANES`` lanes (exactly 4, section 3.2). Each lane takes one
 command a cycle and runs it through four registered stages. The owner of the
 array (MDCT, SNS, TNS or LTPF, chosen by frame control) drives one command
 bus for each lane. The fields of a command are listed in the following table.
