@@ -50,7 +50,7 @@ PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(wildcard $(foreach m,1P_512x64 1P_512x32 1P_512x16 1P_256x48 1P_256x32 2P_256x32,\
              $(SRAM_LEF_DIR)/RM_IHPSG13_$(m)_c2_bm_bist.lef))
 
-.PHONY: floorplan place groute route final gds ir picture check-targets clock-report corner-timing placed-timing pnr-inputs
+.PHONY: floorplan place groute route final gds ir picture unit-picture check-targets clock-report corner-timing corner-spefs placed-timing pnr-inputs
 
 # ============================================================================
 # Stages
@@ -125,15 +125,24 @@ PNR_CORNER_LIBS_fast    = $(PNR_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                           $(foreach m,$(PNR_SRAMS),$(PNR_SRAM_LIBS)/$(m)_fast_1p32V_m55C.lib)
 PNR_CLOCK_TABLE = $(PNR_REPORTS)/6_clock_skew.txt
 
-clock-report:
-	@test -s $(PNR_RESULTS)/6_final.odb -a -s $(PNR_RESULTS)/6_final.spef || { echo "pnr: no final database or SPEF"; exit 1; }
+# Each corner is timed on its own parasitics, scaled from the one
+# extraction as sign-off scales them.
+corner-spefs:
+	@test -s $(PNR_RESULTS)/6_final.spef || { echo "pnr: no final SPEF"; exit 1; }
+	for corner in slow typical fast; do \
+	  python3 $(PNR_ROOT)/flow/corner_spef.py $(PNR_RESULTS)/6_final.spef $$corner \
+	    $(PNR_RESULTS)/6_final_$$corner.spef || exit 1; \
+	done
+
+clock-report: corner-spefs
+	@test -s $(PNR_RESULTS)/6_final.odb || { echo "pnr: no final database"; exit 1; }
 	printf '%-8s %-9s %7s %9s %9s %9s %9s %9s %6s %9s\n' corner clock sinks \
 	  least_ns mean_ns most_ns skew_ns gated_ns srams sram_ns > $(PNR_CLOCK_TABLE).part
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(PNR_CORNER_LIBS_slow)";; typical) libs="$(PNR_CORNER_LIBS_typical)";; \
 	    fast) libs="$(PNR_CORNER_LIBS_fast)";; esac; \
 	  CLOCK_LEFS="$(PNR_LEFS)" CLOCK_LIBS="$$libs" CLOCK_ODB=$(PNR_RESULTS)/6_final.odb \
-	  CLOCK_SPEF=$(PNR_RESULTS)/6_final.spef CLOCK_SDC=$(PNR_ROOT)/flow/constraints/lc3e_cts.sdc \
+	  CLOCK_SPEF=$(PNR_RESULTS)/6_final_$$corner.spef CLOCK_SDC=$(PNR_ROOT)/flow/constraints/lc3e_cts.sdc \
 	  CLOCK_CORNER=$$corner CLOCK_TABLE=$(PNR_CLOCK_TABLE).part \
 	  $(PNR_EXE) -threads $(PNR_CORES) -exit $(PNR_ROOT)/flow/clock_report.tcl \
 	  > $(PNR_OBJECTS)/6_clock_$$corner.log 2>&1 || { tail -5 $(PNR_OBJECTS)/6_clock_$$corner.log; exit 1; }; \
@@ -144,14 +153,14 @@ clock-report:
 # Slack of the routed, extracted block by corner and mode.
 PNR_TIMING_TABLE = $(PNR_REPORTS)/6_corner_timing.txt
 
-corner-timing:
-	@test -s $(PNR_RESULTS)/6_final.odb -a -s $(PNR_RESULTS)/6_final.spef || { echo "pnr: no final database or SPEF"; exit 1; }
+corner-timing: corner-spefs
+	@test -s $(PNR_RESULTS)/6_final.odb || { echo "pnr: no final database"; exit 1; }
 	printf '%-8s %-6s %9s %10s %9s %10s\n' corner mode setup_ns setup_tns hold_ns hold_tns > $(PNR_TIMING_TABLE).part
 	for corner in slow typical fast; do for mode in func shift; do \
 	  case $$corner in slow) libs="$(PNR_CORNER_LIBS_slow)";; typical) libs="$(PNR_CORNER_LIBS_typical)";; \
 	    fast) libs="$(PNR_CORNER_LIBS_fast)";; esac; \
 	  CLOCK_LEFS="$(PNR_LEFS)" CLOCK_LIBS="$$libs" CLOCK_ODB=$(PNR_RESULTS)/6_final.odb \
-	  CLOCK_SPEF=$(PNR_RESULTS)/6_final.spef CLOCK_SDC=$(PNR_ROOT)/flow/constraints/lc3e_cts.sdc \
+	  CLOCK_SPEF=$(PNR_RESULTS)/6_final_$$corner.spef CLOCK_SDC=$(PNR_ROOT)/flow/constraints/lc3e_cts.sdc \
 	  CLOCK_CORNER=$$corner TIMING_MODE=$$mode CLOCK_TABLE=$(PNR_TIMING_TABLE).part \
 	  $(PNR_EXE) -threads $(PNR_CORES) -exit $(PNR_ROOT)/flow/corner_timing.tcl \
 	  > $(PNR_OBJECTS)/6_timing_$${corner}_$${mode}.log 2>&1 || { tail -5 $(PNR_OBJECTS)/6_timing_$${corner}_$${mode}.log; exit 1; }; \
@@ -172,6 +181,12 @@ picture:
 	  $(PNR_VIEWER) -threads $(PNR_CORES) -no_init -exit $(PNR_ROOT)/flow/picture.tcl > $(PNR_OBJECTS)/picture.log
 	@test -s $(PNR_OBJECTS)/6_final.png || { echo "pnr: no picture written"; exit 1; }
 	python3 $(PNR_ROOT)/flow/shrink_png.py $(PNR_OBJECTS)/6_final.png $(PNR_PICTURE)
+
+# Floorplan without wiring, the cells coloured by the unit they belong to.
+unit-picture:
+	@test -s $(PNR_RESULTS)/6_final.def || { echo "pnr: no final DEF"; exit 1; }
+	python3 $(PNR_ROOT)/flow/unit_picture.py --def $(PNR_RESULTS)/6_final.def \
+	  --lef $(PNR_LEFS) --png $(PNR_ROOT)/doc/floorplan.png
 
 # ============================================================================
 # Placed timing at the base and the ECO period
