@@ -42,7 +42,7 @@ MACROS = {
 NORTH_ORDER = ["u_pcm_ram0", "u_pitch_ram0", "u_win_ram", "u_ctx_ram"]
 SOUTH_ORDER = ["u_pcm_ram1", "u_pitch_ram1", "u_freq_ram", "u_bits_ram"]
 CLUSTER_CHANNEL = (115.0, 125.0)
-EAST_GAP = 1.0
+EAST_GAP = 41.0
 
 WEST_PORTS = [r"s_axis_\w+(\[\d+\])?", r"clk_core", r"core_rst_n", r"scan_en", r"test_mode",
               r"scan_in\[[0-6]\]"]
@@ -492,24 +492,29 @@ def check_scan(report, design, lef):
         for instance, pin in connections:
             loads[net].append((instance, pin))
 
-    # Scan data and scan outputs reached from a net, through buffers only.
+    # Scan data and scan outputs reached from a net through buffers and
+    # inverter pairs, which the repairs put on the chains' nets.
     def reached(net):
-        flops, ports, seen, queue = [], [], set(), [net]
+        flops, ports, seen, queue = [], [], set(), [(net, 0)]
         while queue:
-            current = queue.pop()
-            if current is None or current in seen:
+            current, inverted = queue.pop()
+            if current is None or (current, inverted) in seen:
                 continue
-            seen.add(current)
+            seen.add((current, inverted))
             for instance, pin in loads[current]:
                 if instance == "PIN":
-                    ports.append(pin)
-                elif pin == "SCD" and instance in clock_of:
-                    flops.append(instance)
-                elif (re.search(r"_(buf|dlygate)", components[instance]["master"])
-                      and lef[components[instance]["master"]]["pins"].get(pin) == "INPUT"):
-                    queue.extend(pins_of[instance].get(output) for output, direction
-                                 in lef[components[instance]["master"]]["pins"].items()
-                                 if direction == "OUTPUT")
+                    if not inverted:
+                        ports.append(pin)
+                    continue
+                master = components[instance]["master"]
+                if pin == "SCD" and instance in clock_of:
+                    if not inverted:
+                        flops.append(instance)
+                elif (re.search(r"_(buf|dlygate|inv)_", master)
+                      and lef[master]["pins"].get(pin) == "INPUT"):
+                    flip = 1 if "_inv_" in master else 0
+                    queue.extend((pins_of[instance].get(output), inverted ^ flip) for output, direction
+                                 in lef[master]["pins"].items() if direction == "OUTPUT")
         return flops, ports
 
     on_chain = set()

@@ -76,9 +76,10 @@ export MACRO_PLACE_HALO = 0 0
 
 export PLACE_DENSITY = 0.60
 
-# Scan on this kit has only been run with timing-driven placement off. The
-# repairs after placement take the timing paths.
-export GPL_TIMING_DRIVEN      = 0
+# Timing-driven placement keeps the paths of each unit short. The repairs
+# that it tries leave buffers and inverter pairs on the scan chains, which
+# the chain check follows.
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -89,12 +90,13 @@ export PLACE_PINS_ARGS               = -min_distance 4 -min_distance_in_tracks
 # ============================================================================
 
 # Liberty allows a fanout of 8, on clock nets too, so leaf clusters hold 8
-# sinks at most. The SRAM clock pins are sinks of the register tree, and
-# skew is bounded so that the tree builder does not trade it for slack.
+# sinks at most. The SRAM clock pins are sinks of the register tree. The
+# tree builder keeps skew on purpose up to its bound and adds about 70 ps
+# for routing on top, so the bound is the 0.2 ns target less that reserve.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_ARGS             = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                              -max_skew 0.2
+                              -max_skew 0.12
 
 # Port budgets follow the tree, so repair waits for the hook, which reads
 # the constraints again with the tree built and also repairs shift hold.
@@ -109,6 +111,13 @@ export POST_CTS_SDC           = $(FLOW_DIR)/constraints/lc3e_cts.sdc
 # Global routing holds the Metal2 pin reserve back only over the cell rows.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pin_reserve.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# The tree is evened out and hold repaired again on the extracted routes.
+# The hold margin of 0.10 ns by the flow's nominal extraction is 0.05 ns at
+# sign-off's fast corner.
+export POST_DETAIL_ROUTE_TCL = $(REPO_DIR)/tools/route_repair.tcl
+export ROUTED_CLOCK_SKEW     = 0.12
+export ROUTED_HOLD_MARGIN    = 0.10
 
 # Decap cells break rule M1.b of the kit's deck, so rows are filled with
 # plain fill cells.

@@ -60,7 +60,10 @@ lappend macro_plan u_spec_ram0 R0 $cluster_x $upper_y u_spec_ram1 R0 $right_x $u
 lappend macro_plan u_spec_ram2 MX $cluster_x $lower_y u_spec_ram3 MX $right_x $lower_y
 
 # frame buffers face each other across 160 um, u_qspec_ram back to back above
-set buffer_x [on_site [expr {$width - 702.83}]]
+# The buffers stand 40 um clear of the east edge. The routes from their read
+# registers to the stream output pass round the east end of u_fbuf_ram0.
+set buffer_room 40.0
+set buffer_x [on_site [expr {$width - 702.83 - $buffer_room}]]
 set lower_buffer_y [on_row [expr {$macro_height + 160.0}]]
 set upper_buffer_y [on_row [expr {$lower_buffer_y + 136.97 + 160.0}]]
 set qspec_y [on_row [expr {$upper_buffer_y + 136.97 + 40.0}]]
@@ -117,9 +120,10 @@ foreach {wrapper orient x y} $macro_plan {
 # The vertical channel between the bank pairs carries the routes between
 # the lane array and the north row, and cells in it took the tracks that
 # those routes need. A soft blockage keeps the placer out of it.
+set channel_top [expr {floor(($height - $macro_height) / $row) * $row - $pin_side_halo}]
 set channel [odb::dbBlockage_create $block \
   [expr {round(($core_x + $channel_x) * $dbu)}] [expr {round(($core_y + $lower_y) * $dbu)}] \
-  [expr {round(($core_x + $right_x) * $dbu)}] [expr {round(($core_y + $upper_y + $bank_height) * $dbu)}]]
+  [expr {round(($core_x + $right_x) * $dbu)}] [expr {round(($core_y + $channel_top) * $dbu)}]]
 $channel setSoft
 
 if {$placed != [dict size $macros]} {
