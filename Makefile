@@ -32,6 +32,7 @@ include tools/place_check.mk
 include tools/pnr.mk
 include tools/fourstate.mk
 include tools/scan.mk
+include tools/views.mk
 
 # ============================================================================
 # Flow
@@ -113,20 +114,82 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole block from a clean checkout to GDS, the sign-off command and the
-# project's own checks; every step runs, and the last line counts them.
-FINAL_NETLIST ?= $(PLACED_DIR)/6_final.v
-SIGNOFF_STEPS := tables signoff-run fourstate final-scan-shift macro-registers final-targets
+# ============================================================================
+# Timing ECO
+# ============================================================================
 
-.PHONY: signoff-signoff-run signoff-tables signoff-fourstate signoff-final-scan-shift \
-        signoff-macro-registers signoff-final-targets
+# Signed off at 8.333 ns with nothing failing (runs/r10_eco_round0.rst), the
+# base database needs no ECO round, so the ECO database is the base's.
+ECO_DIR      ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/eco
+ECO_BASE_DEF ?= $(PLACED_DIR)/6_final.def
+ECO_PLANTS   ?= $(BUILD)/checks
+
+.PHONY: eco eco-budget frozen-layout
+eco: gds
+	mkdir -p $(ECO_DIR)
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds; do \
+	  cp $(PLACED_DIR)/$$file $(ECO_DIR)/$$file || exit 1; \
+	done
+
+# at most 4 % of the base's standard cells changed, and a planted 5 % fails
+eco-budget:
+	python3 checks/eco_budget.py --lef $(PNR_LEFS) --base $(ECO_BASE_DEF) --round $(ECO_DIR)/6_final.def
+	mkdir -p $(ECO_PLANTS)
+	python3 checks/plant_layout_change.py $(ECO_BASE_DEF) $(ECO_PLANTS)/eco_moved_cells.def \
+	  --move-cells 0.05 --lef $(PNR_LEFS)
+	python3 checks/eco_budget.py --lef $(PNR_LEFS) --base $(ECO_BASE_DEF) \
+	  --round $(ECO_PLANTS)/eco_moved_cells.def > /dev/null; test $$? -eq 1
+
+# macros, grid, pins and die as in the base, and a planted moved macro fails
+frozen-layout:
+	python3 checks/frozen_layout.py --lef $(PNR_LEFS) --base $(ECO_BASE_DEF) --eco $(ECO_DIR)/6_final.def
+	mkdir -p $(ECO_PLANTS)
+	python3 checks/plant_layout_change.py $(ECO_BASE_DEF) $(ECO_PLANTS)/eco_moved_macro.def \
+	  --move-macro u_fbuf_ram0.u_macro
+	python3 checks/frozen_layout.py --lef $(PNR_LEFS) --base $(ECO_BASE_DEF) \
+	  --eco $(ECO_PLANTS)/eco_moved_macro.def > /dev/null; test $$? -eq 1
+
+# The kit's deck with its extra rules, once on a database, outside sign-off
+# (the variant by DRC_VARIANT, base or eco).
+DRC_VARIANT ?= base
+DRC_DIR     ?= $(BUILD)/drc_extra/$(DRC_VARIANT)
+DRC_DECK    ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+PYTHON_EXE  ?= /opt/eda/bin/python
+
+.PHONY: drc-extra
+drc-extra:
+	rm -rf $(DRC_DIR)
+	mkdir -p $(DRC_DIR)
+	cp $(BUILD)/flow/results/ihp-sg13g2/lc3e/$(DRC_VARIANT)/6_final.gds $(DRC_DIR)/lc3e.gds
+	$(PYTHON_EXE) $(DRC_DECK) --path=$(DRC_DIR)/lc3e.gds --topcell=lc3e --run_dir=$(DRC_DIR)/out --mp=2
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both databases from a clean checkout to GDS, the sign-off command on each
+# and the project's own checks; every step runs, and the last line counts
+# them. The figures of both runs go to runs/signoff.csv.
+FINAL_NETLIST ?= $(PLACED_DIR)/6_final.v
+SIGNOFF_STEPS := tables signoff-run eco-signoff-run fourstate final-scan-shift macro-registers \
+                 final-targets eco-budget frozen-layout
+
+.PHONY: signoff-signoff-run signoff-eco-signoff-run signoff-tables signoff-fourstate \
+        signoff-final-scan-shift signoff-macro-registers signoff-final-targets \
+        signoff-eco-budget signoff-frozen-layout
 signoff-tables: test-tables
 signoff-fourstate: test-fourstate
 signoff-macro-registers: test-macro-registers
+signoff-eco-budget: eco-budget
+signoff-frozen-layout: frozen-layout
 
 signoff-signoff-run: $(SYNTH_NETLIST)
-	$(MAKE) gds clock-report corner-timing placed-timing picture
-	signoff run $(SIGNOFF)
+	$(MAKE) gds clock-report corner-timing placed-timing picture unit-picture
+	signoff run $(SIGNOFF) --record
+
+signoff-eco-signoff-run:
+	$(MAKE) eco
+	signoff run $(SIGNOFF) -D variant=eco --record
 
 signoff-final-scan-shift:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
@@ -149,4 +212,4 @@ signoff:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/place_check $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/place_check $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views

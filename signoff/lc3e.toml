@@ -2,13 +2,19 @@
 # lc3e.toml : sign-off configuration of the encoder
 # ============================================================================
 
-include = "signoff/lc3e.limits.toml"
+# The base database at 115.2 MHz is the variant base, and the timing ECO
+# to 120 MHz the variant eco (signoff run signoff/lc3e.toml -D variant=eco).
+include = ["signoff/lc3e.limits.toml", "signoff/lc3e_$variant.toml"]
+name = "lc3e-$variant"
 design = "design.json"
+
+[vars]
+variant = "base"
 
 [files]
 synth = "build/synth/lc3e.synth.v"
-def = "build/flow/results/ihp-sg13g2/lc3e/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/lc3e/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/lc3e/$variant/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/lc3e/$variant/6_final.gds"
 
 # Kit SRAM macros
 [[macro]]
@@ -23,15 +29,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/lc3e.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/lc3e.sdc"]
 
 # Scan
 [[inserted]]
@@ -60,5 +57,8 @@ to = ["u_stream_out.base", "u_stream_out.buffer", "u_stream_out.bytes", "u_strea
 reason = "a descriptor is read only after the synchronized write pointer shows it, and stays unchanged until the read pointer passes it"
 
 # Decks
+# The kit's extra rules run on one core and take hours on this die, so they
+# are left out here as at a release of over 10,000 cells. They are run on
+# each database once by the kit's own script (make drc-extra).
 [decks]
 extra_rules = false
