@@ -13,8 +13,12 @@ Design review findings
 The implementation plan was reviewed before design work by readers who had
 only the requirements and the plan, and who reported only faults that they
 could show with a failing case. A second reading of the plan and the
-requirements added R15 to R19. The plan and the specification were changed
-as the table states. Each row names the testbench run (``+test=NAME``), the
+requirements added R15 to R19. The floorplan change of the closure (R09 in
+``runs/``) was read against the requirements alone, and the reader worked
+the area, the units on both sides of the longer channel, the routes to the
+east pins, the link clock, the grid over the moved buffers and the ECO
+through it. Only R20 could be shown. The plan and the specification were
+changed as the table states. Each row names the testbench run (``+test=NAME``), the
 check or the flow run that covers it.
 
 The findings are listed in the following table.
@@ -85,4 +89,10 @@ R19    Discarding through the next TLAST after a   moderate  After a core reset 
        reset could swallow the host's commit, and            PCM packet before its first configuration       packets), ``malformed``
        a malformed beat that carried TLAST                   packet. A malformed beat that carries TLAST
        discarded the next good packet.                       ends its own discard.
+R20    The changed floorplan (frame buffers 40 um  minor     The specification's floorplan (section 8.2)     floorplan check in CI (frame
+       clear of the east edge, spectrum channel              now gives the new rules. The script's header    buffers 40 um clear of the
+       up to the north row) was still described              and keep-out comments are corrected with the    east edge); ``runs/r09_closure.rst``
+       as flush with the edge in the script's                next flow change, so that release 1.0 stays
+       comments, and a comment called the hard               the flow that was signed off.
+       pin-side keep-out room for registers.
 =====  ==========================================  ========  ==============================================  ==============================

@@ -348,3 +348,29 @@ macro area (15 macros)                      1.376 mm2
 core, 56 % utilization at 1.5:1             2,787.84 x 1,859.76 um
 die, with the ring margin                   2,828.16 x 1,905.12 um
 ==========================================  ==================================
+
+11 Timing ECO to 120 MHz
+========================
+
+The second stepping clocks ``clk_core`` at 120 MHz (8.333 ns). Its database
+is made from the routed base by ECO rounds, with the RTL, the macros, the
+pins, the power grid, the clock tree and the outline frozen, and every
+other target of the base kept. A round may size, buffer and move standard
+cells only, and is a script on the routed database of the round before.
+
+The rounds together may change at most 4 % of the base's counted standard
+cells. A counted cell is every instance of a standard cell with at least
+one signal pin, so fill cells and the macros do not count, while tie cells
+and antenna diodes do. A cell counts once if any round adds, removes,
+resizes or moves it. The closed base holds 105,216 counted cells, which
+allows 4,208 changes (``checks/eco_budget.py``). The macros, the supply
+wiring, the pins and the die are compared with the base by
+``checks/frozen_layout.py``, and the rest by sign-off's frozen check.
+
+The base signed off at 8.333 ns with nothing failing (round 0,
+``runs/r10_eco_round0.rst``), because the base was repaired with a setup
+margin of 0.35 ns, the difference of the two periods. No round was
+therefore made, and the ECO database is the base database, signed off in
+its own configuration (``signoff/lc3e_eco.toml``). ``make eco`` writes
+the base's final files into the ECO variant of the flow, where a round's
+results would stand.

@@ -14,18 +14,31 @@ router's after detailed routing, or the sign-off deck's where stated. Area
 is the standard-cell area at the stage reached. A record in this folder
 gives the detail of each run that decided something.
 
-======  =============  ================  =========  =========  =========  ========  ======  ==========  ======
-Run     RTL            Stage reached     WNS, ns    TNS, ns    Hold, ns   Overflow  DRC     Area, mm2   Record
-======  =============  ================  =========  =========  =========  ========  ======  ==========  ======
-1       04:07 files    synthesis         +0.30      0          n/a        n/a       n/a     1.70        R01
-2       04:07 files    global route      +0.67      -145 (1)   n/a        521       n/a     2.07        R02
-3       04:39 files    final, GDS        +0.646     0          +0.064     36        0       1.80        R04
-4       361679b        synthesis, 2-6    see R01    n/a        n/a        n/a       n/a     0.99-1.39   R01
-5       b105c1c        final, GDS        +0.691     0          +0.054     214 (2)   0       1.61        R06
-6       b105c1c        sign-off, full    +0.351     0          +0.043     n/a       0 (3)   1.61        R06
-7       2ccc353        final, GDS        +0.661     0          +0.044     23        0       1.61        R08
-8       2ccc353        sign-off, full    +0.593     0          +0.010     n/a       0 (3)   1.62        R08
-======  =============  ================  =========  =========  =========  ========  ======  ==========  ======
+======  =============  ================  ==========  =========  ==========  ========  ======  ==========  ======
+Run     RTL            Stage reached     WNS, ns     TNS, ns    Hold, ns    Overflow  DRC     Area, mm2   Record
+======  =============  ================  ==========  =========  ==========  ========  ======  ==========  ======
+1       04:07 files    synthesis         +0.30       0          n/a         n/a       n/a     1.70        R01
+2       04:07 files    global route      +0.67       -145 (1)   n/a         521       n/a     2.07        R02
+3       04:39 files    final, GDS        +0.646      0          +0.064      36        0       1.80        R04
+4       361679b        synthesis, 2-6    see R01     n/a        n/a         n/a       n/a     0.99-1.39   R01
+5       b105c1c        final, GDS        +0.691      0          +0.054      214 (2)   0       1.61        R06
+6       b105c1c        sign-off, full    +0.351      0          +0.043      n/a       0 (3)   1.61        R06
+7       2ccc353        final, GDS        +0.661      0          +0.044      23        0       1.61        R08
+8       2ccc353        sign-off, full    +0.593      0          +0.010      n/a       0 (3)   1.62        R08
+9       b105c1c        global route      n/a         n/a        n/a         43        n/a     n/a         R09
+10      b105c1c        global route      n/a         n/a        n/a         84        n/a     n/a         R09
+11      b105c1c        final, GDS        +0.722 (4)  0          +0.012 (4)  21        0       n/a         R09
+12      b105c1c        global route      n/a         n/a        n/a         27        n/a     n/a         R09
+13      b105c1c        global route      n/a         n/a        n/a         32        n/a     n/a         R09
+14      b105c1c        final, GDS        +0.556      0          +0.112      5         0       n/a         R09
+15      b105c1c        final, GDS        n/a         n/a        +0.135 (4)  12        0       n/a         R09
+16      76d0933        final, GDS        +0.555      0          +0.118      5         0       1.63        R09
+17      76d0933        sign-off, full    +0.560      0          +0.115      n/a       0 (3)   1.63        R09
+18      76d0933        sign-off, timing  +0.213 (5)  0          +0.115      n/a       n/a     1.63        R10
+19      6b6a229        sign-off, full    pending                                                          R09
+20      6b6a229        sign-off, ECO     pending                                                          R10
+21      2ccc353        DRC, extra rules  n/a         n/a        n/a         n/a       (6)     n/a         R11
+======  =============  ================  ==========  =========  ==========  ========  ======  ==========  ======
 
 Notes to the table:
 
@@ -34,7 +47,18 @@ Notes to the table:
 2. Mostly on Metal2 (130 tracks), with no gcell edge short of tracks;
    detailed routing ended without violations.
 3. The kit's DRC deck without its extra rules, and LVS, both clean.
+4. On the nominal extraction, before the flow timed each corner on its own
+   parasitics (330607c). Run 11's slow-corner hold was -0.011 ns.
+5. At 8.333 ns, the ECO's period.
+6. Stopped before the deck of the extra rules finished; 9,331 markers in
+   the finished tables.
+
+Runs 9 to 17 were made on the frozen netlist of b105c1c with the flow of
+the working tree before 76d0933, and 17 and 18 with that commit's flow in
+the working tree. Runs 19 and 20 are the sign-off of both databases from a
+clean checkout by ``make signoff``.
 
 The runs before 3c9fe0e used the units as they stood in the working tree
 before their first commit, so their RTL is named by the time of the
 netlist.
+

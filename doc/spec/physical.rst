@@ -15,32 +15,33 @@ The flow derives the core from the netlist at every run, with the cell
 sizes of the LEF, so a new synthesis needs no change to the settings.
 
 The sizes are derived in the following table, for the first synthesis and
-for the synthesis that the layout is built on.
+for the frozen netlist that the layout is built on.
 
 =====================================  ==========================  ================  ================
-Quantity                               Derivation                  First synthesis   Current
+Quantity                               Derivation                  First synthesis   Frozen netlist
 =====================================  ==========================  ================  ================
-Standard cells in the netlist          LEF sizes                   110,332,          93,648,
-                                                                   1.705 mm2         1.405 mm2
-Scan twins                             area over the plain flops   0.256 mm2         0.200 mm2
-Tie cells                              one a constant pin          0.116 mm2         0.088 mm2
-Cells at global placement              sum                         2.077 mm2         1.693 mm2
+Standard cells in the netlist          LEF sizes                   110,332,          81,536,
+                                                                   1.705 mm2         1.257 mm2
+Scan twins                             area over the plain flops   0.256 mm2         0.186 mm2
+Tie cells                              one a constant pin          0.116 mm2         0.082 mm2
+Cells at global placement              sum                         2.077 mm2         1.525 mm2
 Macros                                 15 SRAMs                    1.376 mm2         1.376 mm2
-Core area                              (cells + macros) / 0.56     6.166 mm2         5.481 mm2
-Core width                             square root of 1.5 x area,  3,041.28 um       2,867.52 um
-                                       whole sites of 0.48 um      (6,336 sites)     (5,974 sites)
-Core height                            width / 1.5, whole rows     2,026.08 um       1,912.68 um
-                                       of 3.78 um                  (536 rows)        (506 rows)
+Core area                              (cells + macros) / 0.56     6.166 mm2         5.181 mm2
+Core width                             square root of 1.5 x area,  3,041.28 um       2,787.84 um
+                                       whole sites of 0.48 um      (6,336 sites)     (5,808 sites)
+Core height                            width / 1.5, whole rows     2,026.08 um       1,859.76 um
+                                       of 3.78 um                  (536 rows)        (492 rows)
 Ring                                   4.5 offset, 2 x 5.0 wide,   16.5 um           16.5 um
                                        2.0 apart
 Core margin, west and east             ring, up to 42 sites        20.16 um          20.16 um
 Core margin, south and north           ring, up to 6 rows          22.68 um          22.68 um
-Die                                    core and margins            3,081.60 x        2,907.84 x
-                                                                   2,071.44 um       1,958.04 um
+Die                                    core and margins            3,081.60 x        2,828.16 x
+                                                                   2,071.44 um       1,905.12 um
 =====================================  ==========================  ================  ================
 
 The estimate of the cells at global placement came within 0.3 % of the
-placed area for both netlists (2.072 mm2 and 1.693 mm2 placed).
+placed area for the first netlist (2.072 mm2 placed). The frozen netlist
+placed 1.570 mm2 with timing-driven placement, 56.8 % with the macros.
 
 8.2 Macro placement
 -------------------
@@ -60,8 +61,11 @@ order along the data flow.
   through it. The width comes from the global route (section 8.9). The
   upper pair faces down, the lower pair faces up, and the cluster is
   centred in the middle band with 160 um between the pin edges.
-* The frame buffers are flush with the east edge and face each other across
-  160 um. ``u_fbuf_ram1`` stands 160 um above the south row.
+* The frame buffers stand 40 um clear of the east edge and face each other
+  across 160 um. ``u_fbuf_ram1`` stands 160 um above the south row. The
+  routes from their read registers to the stream output pass round the
+  east end of ``u_fbuf_ram0``, and they overflowed the core margin while
+  the buffers were flush with the edge.
 * ``u_qspec_ram`` stands back to back with ``u_fbuf_ram0``, 40 um above it,
   centred under ``u_ctx_ram`` and facing it.
 
@@ -72,33 +76,30 @@ of the core to the lower left corner of the macro.
 ===============  ===============  ===========  ==========  ==========  =========
 Wrapper          Macro size, um   Orientation  x, um       y, um       Pins face
 ===============  ===============  ===========  ==========  ==========  =========
-u_pcm_ram0       416.64 x 191.34  R0           0.00        1,719.90    south
-u_pitch_ram0     236.80 x 191.34  R0           631.68      1,719.90    south
-u_win_ram        784.48 x 191.34  R0           1,083.52    1,719.90    south
-u_ctx_ram        784.48 x 191.34  R0           2,082.72    1,719.90    south
+u_pcm_ram0       416.64 x 191.34  R0           0.00        1,666.98    south
+u_pitch_ram0     236.80 x 191.34  R0           604.80      1,666.98    south
+u_win_ram        784.48 x 191.34  R0           1,029.76    1,666.98    south
+u_ctx_ram        784.48 x 191.34  R0           2,003.04    1,666.98    south
 u_pcm_ram1       416.64 x 191.34  MX           0.00        0.00        north
-u_pitch_ram1     236.80 x 191.34  MX           631.68      0.00        north
-u_freq_ram       784.48 x 191.34  MX           1,083.52    0.00        north
-u_bits_ram       784.48 x 191.34  MX           2,082.72    0.00        north
-u_spec_ram0      596.48 x 118.78  R0           643.68      1,035.72    south
-u_spec_ram1      596.48 x 118.78  R0           1,360.80    1,035.72    south
-u_spec_ram2      596.48 x 118.78  MX           643.68      756.00      north
-u_spec_ram3      596.48 x 118.78  MX           1,360.80    756.00      north
-u_fbuf_ram0      702.83 x 136.97  R0           2,164.32    650.16      south
-u_fbuf_ram1      702.83 x 136.97  MX           2,164.32    351.54      north
-u_qspec_ram      416.64 x 118.78  MX           2,266.56    827.82      north
+u_pitch_ram1     236.80 x 191.34  MX           604.80      0.00        north
+u_freq_ram       784.48 x 191.34  MX           1,029.76    0.00        north
+u_bits_ram       784.48 x 191.34  MX           2,003.04    0.00        north
+u_spec_ram0      596.48 x 118.78  R0           589.92      1,009.26    south
+u_spec_ram1      596.48 x 118.78  R0           1,307.04    1,009.26    south
+u_spec_ram2      596.48 x 118.78  MX           589.92      729.54      north
+u_spec_ram3      596.48 x 118.78  MX           1,307.04    729.54      north
+u_fbuf_ram0      702.83 x 136.97  R0           2,044.80    650.16      south
+u_fbuf_ram1      702.83 x 136.97  MX           2,044.80    351.54      north
+u_qspec_ram      416.64 x 118.78  MX           2,186.88    827.82      north
 ===============  ===============  ===========  ==========  ==========  =========
 
-Each edge row is 2,222.40 um of macro, which leaves three gaps of 215.04 um
-in the 2,867.52 um core. The middle band is 1,912.68 - 2 x 191.34 =
-1,530.00 um tall, and the keep-outs on the pin sides of both rows leave
-1,450.00 um of it for cells. The cluster spans 643.68 um to 1,957.28 um,
+Each edge row is 2,222.40 um of macro, which leaves three gaps of 188.16 um
+in the 2,787.84 um core. The middle band is 1,666.98 - 191.34 =
+1,475.64 um tall, and the keep-outs on the pin sides of both rows leave
+1,395.64 um of it for cells. The cluster spans 589.92 um to 1,903.52 um,
 and its horizontal channel of 160.94 um holds 80 um of keep-outs and
-80.94 um of cells for the lane array and the bank crossbar. The stream
-input, the windowing control and the LTPF control take the 644 um west of
-the cluster. The channel between the frame buffers holds the ``clk_link``
-logic beside the link pins, and the band below ``u_ctx_ram`` holds the
-rate loop and the coder.
+80.94 um of cells. The floorplan with the cells coloured by unit is drawn
+in ``doc/floorplan.png`` (``make unit-picture``).
 
 8.3 Keep-outs and rows
 ----------------------
@@ -107,8 +108,10 @@ Every macro has a placement keep-out of 40 um on its pin side and 20 um on
 the other three sides, clipped at the core. The pin side holds the
 registers that capture the read data, which take no logic ahead of them.
 The vertical channel of the spectrum cluster carries a soft placement
-blockage over its whole height, because cells placed there took the tracks
-of the routes through it (section 8.9). Rows are cut 1 um clear of every
+blockage from the lower banks up to the keep-out of the north row, because
+cells placed there took the tracks of the routes through it, and the
+coefficient bus from ``u_win_ram`` overflowed the channel's north mouth
+while the blockage ended at the cluster (section 8.9). Rows are cut 1 um clear of every
 macro, and row pieces narrower than 40 um are removed. The rows in the
 vertical channel are removed as well, so that no cell rails or supply vias
 take the tracks that cross it.
@@ -118,17 +121,15 @@ take the tracks that cross it.
 
 Each interface has its own edge, and every pin is placed on Metal3. West
 pins stand in the middle band, 10 um clear of the keep-outs of the macro
-rows. The frame buffers are flush with the east edge, where a pin beside
-them can only be reached along the 20 um core margin. The east pins
-therefore keep clear of both buffers by 10 um. The positions for the
+rows. The east pins keep clear of both frame buffers by 10 um. The positions for the
 current core are given in the following table, from the die's south edge.
 
 =========  ====================================================  ====================
 Edge       Ports                                                 Span, um
 =========  ====================================================  ====================
-West       s_axis_*, clk_core, core_rst_n, scan_en, test_mode,   264.02 to 1,694.02
+West       s_axis_*, clk_core, core_rst_n, scan_en, test_mode,   264.02 to 1,641.10
            scan_in[6:0]
-East       m_axis_*, above ``u_fbuf_ram0``                       819.81 to 1,694.02
+East       m_axis_*, above ``u_fbuf_ram0``                       819.81 to 1,641.10
 East       clk_link, link_rst_n, scan_in[7], scan_out[7:0],      521.19 to 662.84
            between the frame buffers
 =========  ====================================================  ====================
@@ -167,47 +168,49 @@ because each clock gate then drives its whole branch from one point.
 flops and the clock pins of the macros together. ``clk_link`` enters on the
 east edge and drives a small tree in the east. The cells of the kit allow a
 fanout of 8, on clock nets too, so a leaf cluster holds at most 8 sinks
-within 60 um. The tree is built with a skew of at most 0.2 ns, its reserve
-for routing included. After routing the skew exceeds that bound at the slow
-corner (table below).
+within 60 um. The tree builder keeps skew on purpose up to its bound and
+adds a reserve of 63 to 70 ps for routing on top, so the bound is the
+0.2 ns target less that reserve, 0.12 ns. The tree is balanced on
+estimated wires. After detailed routing it is evened out again on the
+extracted routes, because its branches through the crowded band north of
+the spectrum cluster came out up to 0.09 ns later than estimated and
+those in the open east as much earlier (``runs/r09_closure.rst``).
 
 Port budgets count from the mean clock arrival at the registers, so timing
 is repaired only after the tree is built and the constraints are read again
 with it. The repair aims at the setup and hold margins of the following
 table, at the slow and the fast corner together, with the SRAM views of
 both corners loaded. A second pass reads the shift-mode constraints and
-repairs hold on the scan chains.
+repairs hold on the scan chains. Hold is repaired a third time on the
+extracted routes after detailed routing.
 
 =====================  ==========  ===================================================
 Margin                 Value, ns   Reason
 =====================  ==========  ===================================================
 Setup                  0.35        8.680 ns at 115.2 MHz less 8.333 ns at 120 MHz
-Hold                   0.10        hold into the SRAMs, which extraction reduces
+Hold, after the tree   0.10        hold into the SRAMs, on global-route estimates
+Hold, after routing    0.10        0.05 ns at sign-off, kept for the reroutes of an
+                                   ECO round, and the 0.043 ns of section 8.11
 =====================  ==========  ===================================================
 
-The trees of the routed block, from extracted parasitics, are given in the
-following table. Latency is that of the late rising edge at the register
-clock pins, with the derates of the constraints. Skew is the spread of that
-latency over the registers. The SRAM column gives the mean latency at the
-SRAM clock pins less that at the registers. Each SRAM clock pin is a leaf
-of the register tree, on a leaf buffer of its own.
+The trees of the routed base, timed on the corner parasitics (section
+8.11), are given in the following table. Latency is that of the late rising
+edge at the register clock pins, with the derates of the constraints. Skew
+is the spread of that latency over the registers. The SRAM column gives
+the mean latency at the SRAM clock pins less that at the registers. Each
+SRAM clock pin is a leaf of the register tree, on a leaf buffer of its own.
 
 ========  =========  =========  ============  ============  ==========  ======  ==========
 Corner    Clock      Registers  Latency,      Latency,      Skew, ns    SRAM    SRAM
                                 least, ns     mean, ns                  pins    offset, ns
 ========  =========  =========  ============  ============  ==========  ======  ==========
-slow      clk_core   12,471     2.110         2.229         0.264       15      -0.163
-slow      clk_link   363        0.687         0.698         0.024       2       -0.115
-typical   clk_core   12,471     1.371         1.453         0.162       15      -0.103
-typical   clk_link   363        0.439         0.446         0.013       2       -0.071
-fast      clk_core   12,471     0.941         0.996         0.130       15      -0.065
-fast      clk_link   363        0.295         0.300         0.011       2       -0.046
+slow      clk_core   12,471     2.168         2.253         0.192       15      -0.004
+slow      clk_link   363        0.880         0.888         0.028       2       0.004
+typical   clk_core   12,471     1.344         1.397         0.112       15      -0.015
+typical   clk_link   363        0.543         0.550         0.017       2       0.000
+fast      clk_core   12,471     0.872         0.911         0.082       15      -0.016
+fast      clk_link   363        0.353         0.359         0.010       2       -0.003
 ========  =========  =========  ============  ============  ==========  ======  ==========
-
-The timer's own skew figure for ``clk_core`` is larger (1.32 ns at the slow
-corner), because it includes the enable checks of the clock gates, which
-the tree serves about 0.9 ns before the registers behind them at the
-typical corner.
 
 8.7 Scan
 --------
@@ -236,8 +239,8 @@ Item                     Target                                                T
 Utilization              cells and macros over the core                        56 % +- 1.5 %
 Outline                  core width over height                                1.5 +- 0.01
 Macros                   orientation and pin side of section 8.2, fixed,       exact
-                         inside the core, rows in order, cluster and frame
-                         buffers in place
+                         inside the core, rows in order, cluster in place,
+                         frame buffers 40 um clear of the east edge
 Keep-outs                40 um on the pin side, 20 um elsewhere                exact
 Pins                     edges of section 8.4                                  exact
 Layers                   signals on Metal1 to Metal5, no supply on TopMetal2   exact
@@ -321,7 +324,7 @@ Tracks over capacity after antenna diodes  160             53
 =========================================  ==============  ==============
 
 The second column comes from a run of this change with a trial clock
-tree. The current layout, with the tree of section 8.6, had 23 tracks over
+tree. The layout of run 7, before the closure, had 23 tracks over
 capacity on 18 gcell edges after its first global route. No gcell edge over capacity is short of tracks, and
 the detailed route still ends without violations in the same time. The
 remaining overflow lies north of ``u_spec_ram0`` on Metal3, at the corners
@@ -332,32 +335,45 @@ that margin and along the north edge of ``u_fbuf_ram0``. The tightest
 region now lies in the vertical channel (110 % of what the detailed router
 can fill).
 
+The closure made two more changes, judged at the first global route
+(``runs/r09_closure.rst``). The frame buffers stand 40 um clear of the east
+edge, which cleared the east margin in every run. The soft blockage of the
+vertical channel runs on up to the north row, because the coefficient bus
+from ``u_win_ram`` then overflowed the channel's north mouth by one track
+on each gcell of a column. The first global route of the closed base has 5
+tracks over capacity on 5 gcell edges, one each, north of ``u_spec_ram0``
+and west of ``u_qspec_ram``, and detailed routing is clean. Fencing each
+macro's registers in front of its pins, as R08 had proposed, raised the
+overflow to 43 and 32 tracks and was not kept.
+
 8.10 Detailed route and final layout
 ------------------------------------
 
 The abstract of an SRAM has no antenna values, so a long net into one of
 its inputs, or from one of its outputs into a gate, passes the router's
 antenna check and can still break the rule in the GDS. Before the final
-global route every such pin gets an antenna diode beside it (3,869 on the
-current layout), and the antenna repair runs after the global route. The
+global route every such pin gets an antenna diode beside it (3,905 on the
+closed base), and the antenna repair runs after the global route. The
 detailed route converges to no violation, and its antenna check then
 repairs the remaining nets. Rows are filled with plain fill cells, because
 decap cells break rule M1.b of the kit's deck. The block pins are drawn on
 the metal datatype as well as the pin datatype, and the GDS step checks
 this.
 
-The results of the current layout are given in the following table.
+The results of the closed base (run 16), timed by the flow on the corner
+parasitics, are given in the following table.
 
 =========================================  ==================
 Figure                                     Value
 =========================================  ==================
 Router violations after detailed route     0
 Antenna violations after repair            0
-Standard cells, fill excluded              101,922
-Cell area, fill excluded                   1.619 mm2
-Utilization, cells and macros              57.8 %
-Setup slack, slow corner, 8.680 ns         0.661 ns
-Hold slack, fast corner, both modes        0.044 ns
+Standard cells, fill excluded              105,216
+Cell area, fill excluded                   1.633 mm2
+Utilization, cells and macros              58.0 %
+Setup slack, slow corner, 8.680 ns         0.555 ns
+Setup slack, slow corner, 8.333 ns         0.208 ns
+Hold slack, fast corner, both modes        0.118 ns
 =========================================  ==================
 
 The files of the final layout are listed in the following table, under
@@ -371,5 +387,29 @@ File                 Content
 6_final.gds          GDS with the macros and cells merged
 6_final.v            netlist without physical cells
 6_final.spef         parasitics from the kit's extraction rules
+6_final_CORNER.spef  the same, scaled for each corner (8.11)
 6_final.sdc          constraints after the clock tree
 ===================  ======================================
+
+8.11 Flow and sign-off
+----------------------
+
+Sign-off extracts the routed block once and times the slow corner with
+1.12 times and the fast corner with 0.88 times the extracted wire
+capacitance. The flow writes the same three files from its own extraction
+(``flow/corner_spef.py``), and its clock and corner reports read them. On
+one database the two agreed as the following table shows, so an ECO round
+can be judged in the flow before sign-off.
+
+=================================  ===============  ===============
+Slack                              Flow             Sign-off
+=================================  ===============  ===============
+setup, slow corner, 8.680 ns       +0.583 ns        +0.593 ns
+hold, fast corner                  +0.019 ns        +0.010 ns
+=================================  ===============  ===============
+
+The flow's repairs work on its nominal extraction, which reads fast-corner
+hold 0.034 ns better than sign-off's minimum capacitance, and the two
+extractions differ by a further 0.009 ns. These 0.043 ns are part of the
+hold margin of section 8.6.
+
