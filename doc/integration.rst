@@ -1,0 +1,267 @@
+..
+   ===========================================================================
+   integration.rst : OBERLIN-LC3E datasheet for chip integration
+   ===========================================================================
+
+##############################
+OBERLIN-LC3E integration
+##############################
+
+1 Block
+=======
+
+``lc3e`` is the two-channel LC3 audio encoder of the earbud SoC, one flat
+hard block in IHP SG13G2. It takes PCM frames and configuration packets on
+an AXI4-Stream slave in the ``clk_core`` domain and returns coded frames and
+status packets on an AXI4-Stream master in the ``clk_link`` domain, as the
+OBERLIN-LC3E specification and interface documents describe.
+
+The die measures 2,828.16 x 1,905.12 um. The core measures 2,787.84 x
+1,859.76 um and is placed at 20.16, 22.68 um from the die's south-west
+corner. Positions in this document are given from that corner.
+
+Two databases are delivered. The base is timed with ``clk_core`` at
+115.2 MHz (8.680 ns) and the ECO database at 120 MHz (8.333 ns). The ECO
+database started from the base, and its first round at 8.333 ns found no
+failing path, so no ECO round changed it. Both hold the same layout and
+differ only in the period that their timing views carry.
+
+2 Pins
+======
+
+Every signal pin is a Metal3 rectangle of 0.72 x 0.20 um on the west or
+the east edge, with its centre 0.36 um inside the die. No signal pin is
+placed on the north or the south edge. Every pin centre lies on a multiple
+of 1.68 um from the south edge. The bits of a bus are not in index order,
+so the DEF or the abstract LEF must be read for each bit.
+
+The west edge holds 47 pins, listed in the following table from south to
+north with the y of their centres.
+
+==================  =====  ======  ===========================
+Pins                Dir    Layer   y, um
+==================  =====  ======  ===========================
+scan_in[0]          in     Metal3  265.44
+scan_in[1]          in     Metal3  567.84
+scan_in[2]          in     Metal3  976.08
+core_rst_n          in     Metal3  979.44
+scan_en             in     Metal3  1,011.36
+clk_core            in     Metal3  1,083.60
+test_mode           in     Metal3  1,105.44
+scan_in[3]          in     Metal3  1,204.56
+s_axis_tready       out    Metal3  1,209.60
+s_axis_tvalid       in     Metal3  1,218.00
+scan_in[4]          in     Metal3  1,360.80
+s_axis_tuser        in     Metal3  1,377.60
+s_axis_tdata[31:0]  in     Metal3  1,386.00 to 1,498.56
+s_axis_tlast        in     Metal3  1,402.80, among tdata
+scan_in[5]          in     Metal3  1,412.88, among tdata
+scan_in[6]          in     Metal3  1,639.68
+==================  =====  ======  ===========================
+
+The east edge holds 51 pins, listed in the following table in the same way.
+
+==================  =====  ======  ===========================
+Pins                Dir    Layer   y, um
+==================  =====  ======  ===========================
+scan_out[0]         out    Metal3  522.48
+scan_out[1]         out    Metal3  527.52
+scan_in[7]          in     Metal3  619.92
+clk_link            in     Metal3  650.16
+link_rst_n          in     Metal3  651.84
+scan_out[7:2]       out    Metal3  653.52 to 661.92, in order
+m_axis_tdata[31:0]  out    Metal3  967.68 to 1,051.68
+m_axis_tkeep[3:0]   out    Metal3  1,021.44 to 1,029.84
+m_axis_tvalid       out    Metal3  1,041.60
+m_axis_tready       in     Metal3  1,043.28
+m_axis_tlast        out    Metal3  1,050.00
+m_axis_tuser        out    Metal3  1,053.36
+==================  =====  ======  ===========================
+
+The supply pins are vertical TopMetal1 shapes, listed in the following
+table with x of their centres.
+
+======  ==========  ==========  ===================  ==========  ===================
+Pin     Shapes      Width, um   x, um                Pitch, um   y, um
+======  ==========  ==========  ===================  ==========  ===================
+VDD     37 straps   2.2         33.76 to 2,755.36    75.6        6.18 to 1,898.94
+VSS     37 straps   2.2         71.56 to 2,793.16    75.6        6.18 to 1,898.94
+VDD     2 ring      5.0         13.16 and 2,815.00   \-          13.18 to 1,891.94
+VSS     2 ring      5.0         6.16 and 2,822.00    \-          6.18 to 1,898.94
+======  ==========  ==========  ===================  ==========  ===================
+
+All positions come from the DEF of the routed base database.
+
+3 Clocks and resets
+===================
+
+The clocks of each stepping are given in the following table. The two
+functional clocks have no phase relation.
+
+=============  =====================  ==================  ==================
+Clock          First stepping (base)  Second stepping     Shift mode
+                                      (eco)
+=============  =====================  ==================  ==================
+clk_core       115.2 MHz (8.680 ns)   120 MHz (8.333 ns)  25 MHz (40 ns)
+clk_link       32 MHz (31.25 ns)      32 MHz (31.25 ns)   25 MHz (40 ns)
+=============  =====================  ==================  ==================
+
+Both resets are active low and may be asserted and released at any time.
+Each passes a two-stage synchronizer in its own domain. A reset must stay
+asserted for at least 250 ns, which is 8 ``clk_link`` cycles and 29
+``clk_core`` cycles at 8.680 ns (30 at 8.333 ns). The SRAM contents are
+kept through either reset. What each reset clears on its own is given in
+the following table.
+
+==============  ================================================================
+Reset           Outcome
+==============  ================================================================
+core_rst_n      The commit, the byte budgets (to 100 bytes), the counters and the
+                input buffer are cleared, and a frame in progress is lost. The
+                host must send a one-beat PCM packet with TLAST afterwards.
+link_rst_n      The packet on ``m_axis`` ends without TLAST and queued packets
+                are dropped. Sequence numbers restart at 0.
+==============  ================================================================
+
+4 Port budgets
+==============
+
+The port budgets of the ``func`` mode are given in the following table.
+Every input is driven by ``sg13g2_buf_4`` and every port carries 20 fF. The
+minimum delay of every port is 0 ns.
+
+===============================  ===========  ==========  ====================
+Ports                            Edge         Clock       Budget, ns
+===============================  ===========  ==========  ====================
+s_axis_* inputs, s_axis_tready   west         clk_core    3.5 in, 3.5 out
+m_axis_* outputs, m_axis_tready  east         clk_link    14.0 out, 14.0 in
+core_rst_n                       west         clk_core    3.5 in
+link_rst_n                       east         clk_link    3.5 in
+scan_in[6:0], scan_out[6:0]      west, east   clk_core    3.5 in, 3.5 out
+scan_in[7], scan_out[7]          east         clk_link    3.5 in, 3.5 out
+scan_en, test_mode               west         clk_core    held at 0
+===============================  ===========  ==========  ====================
+
+In the ``shift`` mode every budget is 10 ns at the 40 ns period. Setup
+uncertainty is 0.25 ns and hold uncertainty 0.05 ns on both clocks, with
+derates of 0.95 and 1.05 on cell and net delays.
+
+Budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The chip must therefore balance its interface
+registers to the mean insertion delay of the following table, which gives
+the latency of the late rising edge at the register clock pins of the
+routed base database, from its extracted parasitics. The ECO database
+keeps the same clock tree.
+
+=========  =========  ==========  ==========  ==========  ==========
+Corner     Clock      Least, ns   Mean, ns    Most, ns    Skew, ns
+=========  =========  ==========  ==========  ==========  ==========
+slow       clk_core   2.168       2.253       2.359       0.192
+typical    clk_core   1.344       1.397       1.456       0.112
+fast       clk_core   0.872       0.911       0.954       0.082
+slow       clk_link   0.880       0.888       0.908       0.028
+typical    clk_link   0.543       0.550       0.561       0.017
+fast       clk_link   0.353       0.359       0.363       0.010
+=========  =========  ==========  ==========  ==========  ==========
+
+5 Scan
+======
+
+The block holds eight scan chains, controlled by ``scan_en`` and
+``test_mode`` on the west edge. The chains are listed in the following table with their lengths
+as stitched by the flow on the base database. The seven ``clk_core`` chains
+hold all 12,471 registers of that domain.
+
+===========  ==========  ===============  =========  ==========
+Chains       Clock       Flops a chain    scan_in    scan_out
+===========  ==========  ===============  =========  ==========
+0, 2, 4      clk_core    1,781            west       east
+1, 3, 5, 6   clk_core    1,782            west       east
+7            clk_link    363              east       east
+===========  ==========  ===============  =========  ==========
+
+The tester applies the following sequence:
+
+#. ``test_mode`` is set to 1. Every clock gate opens and each domain takes
+   its reset straight from its reset pin.
+#. ``scan_en`` is set to 1, and both clocks shift the chains at up to
+   25 MHz (40 ns).
+#. ``scan_en`` is set to 0 for the capture cycle, with ``test_mode`` still
+   at 1.
+
+In functional operation both pins must be held at 0. Only two modes are
+timed, ``func`` with both pins at 0 and ``shift`` with both at 1. The
+capture cycle is not timed as a mode of its own.
+
+6 Supplies and grid
+===================
+
+One supply pair, VDD and VSS, feeds the cells and the macros. The parts of
+the grid are listed in the following table.
+
+=============  ===================  =========  =========  ======================================
+Part           Layer                Width, um  Pitch, um  Function
+=============  ===================  =========  =========  ======================================
+Cell rails     Metal1               0.44       3.78       row supply
+Macro straps   Metal5               2.0        10.08      across the macros' Metal4 supply pins
+Core straps    TopMetal1            2.2        75.6       vertical, the block's supply pins
+Ring           Metal5, TopMetal1    5.0        \-         around the core, 4.5 um off it
+=============  ===================  =========  =========  ======================================
+
+The chip's grid connects to the block through the TopMetal1 straps. The
+specification allows a static drop of 2 % of the supply on each rail for
+the chip. The block's own worst drop at sign-off was 0.089 % of the supply
+(run 8, on the layout before closure). The block therefore uses under a
+tenth of the 2 % budget and leaves the rest to the chip's grid above it.
+
+7 Routing layers
+================
+
+Signals are routed on Metal1 to Metal5 inside the block. The grid takes
+Metal1 for the cell rails, Metal5 for the macro straps and the ring, and
+TopMetal1 for the core straps and the ring. TopMetal2 is free over the
+whole block, and the chip may route over the block on TopMetal2 only.
+
+8 Timing models
+===============
+
+``make views`` writes the hand-off views of both databases under
+``build/views/base`` and ``build/views/eco``. The files of each database
+are listed in the following table.
+
+==========================================  ==============================================
+File                                        Content
+==========================================  ==============================================
+lc3e.gds                                    GDS with the macros and cells merged
+lc3e.lef                                    abstract
+lc3e_slow.lib, _typical.lib, _fast.lib      Liberty model of each corner, ``func`` mode
+lc3e.v                                      netlist without supply pins
+lc3e_pg.v                                   netlist with supply pins
+lc3e_slow.spef, _typical.spef, _fast.spef   parasitics of each corner
+lc3e_func.sdc, lc3e_shift.sdc               constraints of each mode, at the slow corner
+==========================================  ==============================================
+
+Each Liberty model is written in a session of its own, with the cell
+libraries and parasitics of one corner and the period of its database. The
+models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` are held
+there by case analysis, so they carry no timing arcs. Path exceptions
+given with ``-through`` or ``-to`` are left out of the models, so a model
+may be tighter than the block. Every path through an SRAM macro rests on
+the SRAMs' Liberty views, which are the kit's abstract models, so its
+figures are estimates. ``make views-check`` reads each model back with the
+abstract and times it in a small top. It found the 98 signal pins in both
+files and timed 94 paths at every corner of both databases.
+
+9 Known misses
+==============
+
+The delivered layout has the following open items:
+
+* The closed base's first global route keeps 5 tracks over capacity.
+  Detailed routing is clean.
+* The kit's extra DRC rules (``make drc-extra``) did not finish on the
+  closed base.
+* The metal fill density rules M2Fil.h to M5Fil.h, TM1.c and TM2.c were
+  flagged on the earlier layout. The chip's fill must cover them.
+* The extra rules flag off-grid Metal1 pin markers inside the kit's SRAM
+  macros.
