@@ -37,9 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
 
-[power]
-workload = "test=workload"
-
 # Crossings between clk_core and clk_link
 [[crossing]]
 scheme = "synchroniser"

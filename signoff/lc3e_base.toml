@@ -2,6 +2,10 @@
 # lc3e_base.toml : base database at 115.2 MHz
 # ============================================================================
 
+# Power, on the workload run at this period
+[power]
+workload = "test=workload"
+
 # Modes
 [[mode]]
 name = "func"

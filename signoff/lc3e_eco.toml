@@ -2,6 +2,10 @@
 # lc3e_eco.toml : timing ECO database at 120 MHz
 # ============================================================================
 
+# Power, on the workload run at this period
+[power]
+workload = "test=workload +period_ns=8.333"
+
 # Modes, clk_core at 8.333 ns
 [[mode]]
 name = "func"
