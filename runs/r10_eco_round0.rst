@@ -44,4 +44,20 @@ made, and the ECO database is the base's (budget used: 0 of 4,208 cells).
 
 The rest of the ECO configuration (equivalence, frozen comparison, layout,
 decks, goals) ran in the full sign-off of the ECO database from a clean
-checkout (run 20).
+checkout (run 20). Its first attempt, at 6b6a229, stopped at the power
+check, because the workload run still clocked ``clk_core`` at 8.680 ns::
+
+    FAIL  power        3 of 4 items passed, 682 s
+            fail period/clk_core: the workload test=workload runs clk_core at 8.68 ns, and the mode func signs it off at 8.333 ns
+
+The ECO's workload now passes ``+period_ns=8.333`` to the testbench
+(e3aa5cc), and run 20 was made again from that commit. Its frozen check
+stopped on the unchanged database::
+
+    ERROR frozen       0 of 1 items passed, 18 s
+            error run: frozen.start is the final layout itself
+
+The check cannot judge an ECO database that equals its start, so it stands
+in ``signoff/pending`` as a tool item. The project's comparison of macros,
+supply wiring, pins and die (``checks/frozen_layout.py``) and the change
+budget (``checks/eco_budget.py``, 0 cells changed) passed in its place.

@@ -35,8 +35,8 @@ Run     RTL            Stage reached     WNS, ns     TNS, ns    Hold, ns    Over
 16      76d0933        final, GDS        +0.555      0          +0.118      5         0       1.63        R09
 17      76d0933        sign-off, full    +0.560      0          +0.115      n/a       0 (3)   1.63        R09
 18      76d0933        sign-off, timing  +0.213 (5)  0          +0.115      n/a       n/a     1.63        R10
-19      6b6a229        sign-off, full    pending                                                          R09
-20      6b6a229        sign-off, ECO     pending                                                          R10
+19      6b6a229        sign-off, full    +0.560      0          +0.115      n/a       0 (3)   1.63        R09
+20      e3aa5cc        sign-off, ECO     +0.213 (5)  0          +0.115      n/a       0 (3)   1.63        R10
 21      2ccc353        DRC, extra rules  n/a         n/a        n/a         n/a       (6)     n/a         R11
 ======  =============  ================  ==========  =========  ==========  ========  ======  ==========  ======
 
@@ -56,7 +56,7 @@ Notes to the table:
 Runs 9 to 17 were made on the frozen netlist of b105c1c with the flow of
 the working tree before 76d0933, and 17 and 18 with that commit's flow in
 the working tree. Runs 19 and 20 are the sign-off of both databases from a
-clean checkout by ``make signoff``.
+clean checkout by ``make signoff``, the ECO's made again at e3aa5cc.
 
 The runs before 3c9fe0e used the units as they stood in the working tree
 before their first commit, so their RTL is named by the time of the
