@@ -91,8 +91,8 @@ R19    Discarding through the next TLAST after a   moderate  After a core reset 
        discarded the next good packet.                       ends its own discard.
 R20    The changed floorplan (frame buffers 40 um  minor     The specification's floorplan (section 8.2)     floorplan check in CI (frame
        clear of the east edge, spectrum channel              now gives the new rules. The script's header    buffers 40 um clear of the
-       up to the north row) was still described              and keep-out comments are corrected with the    east edge); ``runs/r09_closure.rst``
-       as flush with the edge in the script's                next flow change, so that release 1.0 stays
-       comments, and a comment called the hard               the flow that was signed off.
-       pin-side keep-out room for registers.
+       up to the north row) was still described              and keep-out comments are corrected. The flow   east edge); ``runs/r09_closure.rst``;
+       as flush with the edge in the script's                rebuilt after the correction gives the signed-  rebuild compared with run 19's
+       comments, and a comment called the hard               off layout byte for byte (DEF, database,        layout
+       pin-side keep-out room for registers.                 netlist, SPEF, and GDS apart from its dates).
 =====  ==========================================  ========  ==============================================  ==============================

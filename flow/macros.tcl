@@ -6,7 +6,7 @@
 # has the pins on the south edge and MX on the north edge. Positions follow
 # the core: the edge rows spread their gaps evenly, the spectrum cluster
 # hangs under u_win_ram and sits centred in the middle band, and the frame
-# buffers stand flush with the east edge.
+# buffers stand 40 um clear of the east edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -103,7 +103,7 @@ foreach {wrapper orient x y} $macro_plan {
     -orientation $orient -exact
   $inst setPlacementStatus FIRM
 
-  # keep-out: the pin side gets room for the read capture registers
+  # keep-out, wider on the pin side for the routes into the pins
   set box [$inst getBBox]
   set left   $other_halo
   set right  $other_halo
@@ -119,7 +119,9 @@ foreach {wrapper orient x y} $macro_plan {
 
 # The vertical channel between the bank pairs carries the routes between
 # the lane array and the north row, and cells in it took the tracks that
-# those routes need. A soft blockage keeps the placer out of it.
+# those routes need. A soft blockage keeps the placer out of it, from the
+# lower banks up to the north row's keep-out, where the coefficient bus
+# from u_win_ram comes down.
 set channel_top [expr {floor(($height - $macro_height) / $row) * $row - $pin_side_halo}]
 set channel [odb::dbBlockage_create $block \
   [expr {round(($core_x + $channel_x) * $dbu)}] [expr {round(($core_y + $lower_y) * $dbu)}] \
