@@ -61,3 +61,17 @@ The check cannot judge an ECO database that equals its start, so it stands
 in ``signoff/pending`` as a tool item. The project's comparison of macros,
 supply wiring, pins and die (``checks/frozen_layout.py``) and the change
 budget (``checks/eco_budget.py``, 0 cells changed) passed in its place.
+
+4 Frozen check again
+====================
+
+The frozen check was run again alone with the command's version 1.6d, on
+the ECO database of the clean-checkout build of run 20
+(``signoff run signoff/lc3e.toml -D variant=eco --only frozen``). It
+stopped in the same way, and the pending row took it as open::
+
+    OPEN  frozen       0 of 1 items passed, 13 s
+            error run: frozen.start is the final layout itself
+
+Both tool items therefore stay in ``signoff/pending``.
+
