@@ -150,18 +150,27 @@ frozen-layout:
 	  --eco $(ECO_PLANTS)/eco_moved_macro.def > /dev/null; test $$? -eq 1
 
 # The kit's deck with its extra rules, once on a database, outside sign-off
-# (the variant by DRC_VARIANT, base or eco).
+# (the variant by DRC_VARIANT, base or eco). Three parts run side by side:
+# the deck's rule tables with density (the kit's runner, extra rules off),
+# the extra-rule deck without its latch-up rules, and the whole extra-rule
+# deck. The latch-up rule LU.a ran for hours alone on this die (R11), so the
+# second part gives every other extra rule's markers even if the third one
+# is stopped. Each part's exit status is in its folder; any part that fails
+# or is missing fails the target.
 DRC_VARIANT ?= base
 DRC_DIR     ?= $(BUILD)/drc_extra/$(DRC_VARIANT)
-DRC_DECK    ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_GDS     ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/$(DRC_VARIANT)/6_final.gds
+DRC_KIT     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DRC_DECK    ?= $(DRC_KIT)/run_drc.py
 PYTHON_EXE  ?= /opt/eda/bin/python
 
 .PHONY: drc-extra
 drc-extra:
 	rm -rf $(DRC_DIR)
 	mkdir -p $(DRC_DIR)
-	cp $(BUILD)/flow/results/ihp-sg13g2/lc3e/$(DRC_VARIANT)/6_final.gds $(DRC_DIR)/lc3e.gds
-	$(PYTHON_EXE) $(DRC_DECK) --path=$(DRC_DIR)/lc3e.gds --topcell=lc3e --run_dir=$(DRC_DIR)/out --mp=2
+	cp $(DRC_GDS) $(DRC_DIR)/lc3e.gds
+	md5sum $(DRC_DIR)/lc3e.gds > $(DRC_DIR)/gds.md5
+	sh flow/drc_extra.sh $(DRC_DIR) $(DRC_KIT) $(PYTHON_EXE)
 
 # ============================================================================
 # Sign-off
