@@ -29,12 +29,9 @@ PNR_AREA_ARGS  = --core-area "$(or $(PNR_CORE_AREA),$(wordlist 1,4,$(PNR_SIZES))
 
 # The netlist comes from synthesis, so the flow's own synthesis outputs are
 # marked old (-o) and filled by copy. Steps rerun on content, by stage.py.
-# The platform sets FILL_CONFIG after the design's settings, so the
-# project's fill rules are given here.
 PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) \
            SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
-           FILL_CONFIG=$(PNR_ROOT)/flow/fill.json \
            OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) $(PNR_AREAS) \
            -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 PNR_STEPS = python3 $(PNR_ROOT)/flow/stage.py --results $(PNR_RESULTS) \
