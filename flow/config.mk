@@ -122,9 +122,3 @@ export ROUTED_HOLD_MARGIN    = 0.10
 # Decap cells break rule M1.b of the kit's deck, so rows are filled with
 # plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# Metal fill on Metal1 to TopMetal1 (flow/fill.json) for the kit's density
-# rules. Fill keeps 0.6 um from wires (0.5 um on Metal2, which needs the
-# most fill), against the kit's 0.42 um. TopMetal2 stays empty for the
-# chip's routes over the block.
-export USE_FILL = 1

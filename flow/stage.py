@@ -50,10 +50,8 @@ STEPS = {
     "gds": ("final", ["6_final.def"], ["6_final.gds"]),
 }
 
-# Settings of this flow's own, and flow settings listed for no stage, by
-# the stage that reads them.
-OWN_STAGES = {"POST_CTS_SDC": ["cts"], "ROUTED_HOLD_MARGIN": ["route"], "ROUTED_CLOCK_SKEW": ["route"],
-              "USE_FILL": ["final"], "FILL_CONFIG": ["final"]}
+# Settings of this flow's own, by the stage whose hook reads them.
+OWN_STAGES = {"POST_CTS_SDC": ["cts"], "ROUTED_HOLD_MARGIN": ["route"], "ROUTED_CLOCK_SKEW": ["route"]}
 
 # Settings that name places or tools, not content.
 IGNORED = re.compile(r"^(PNR_.*|RESULTS_.*|DESIGN_CONFIG|SDC_FILE_CLOCK_PERIOD|WORK_HOME|RESULTS_DIR|LOG_DIR|REPORTS_DIR|OBJECTS_DIR|FLOW_HOME|"
