@@ -3,48 +3,72 @@
    r11_extra_rules.rst : the kit's DRC deck with its extra rules
    ===========================================================================
 
-##########################################
+###########################################
 R11 The kit's DRC deck with its extra rules
-##########################################
-
-1 Run
-=====
+###########################################
 
 Sign-off runs the kit's DRC deck without its extra rules, as it does at a
-release of over 10,000 cells (``[decks] extra_rules = false``). The full
-deck, extra rules included, was started once in the background beside the
-closure work, by the kit's own script with two parts in parallel (the
-command that ``make drc-extra`` now holds). It ran on the GDS of run 7,
-because the closed base did not exist when it started.
+release of over 10,000 cells (``[decks] extra_rules = false``). The whole
+deck, extra rules included, was run outside sign-off by the kit's own
+scripts, first on the layout of run 7 (run 21) and then on the closed base
+of run 19 (run 23).
 
-2 Time and markers
-==================
+1 Run on the layout of run 7
+============================
 
-The 38 rule tables of the main deck finished in 8,670 s of run time
-(density 1,275 s, n-well 1,402 s and angles 1,073 s the longest). The
-deck of the extra rules then ran alone, on several threads, for 2 h 50 min
-and had not finished when it was stopped to free the machine for the
-sign-off of both databases. Its markers are therefore not known. The
-markers of the finished tables are listed in the following table.
+Run 21 used the kit's runner with two parts in parallel. The 38 rule
+tables finished in 8,670 s of run time (density 1,275 s, n-well 1,402 s and
+angles 1,073 s the longest) with 9,331 markers. The extra-rule deck then
+ran alone for 2 h 50 min and was stopped before the sign-off of both
+databases. Its output ended with rule MIM.h, the last rule ahead of the
+latch-up rules. The first of them, LU.a, grows every n-well tie by 20 um
+inside the n-well in steps of 0.1 um over the whole die.
 
-=========================================  =======  =======================================
+2 Run on the closed base
+========================
+
+Run 23 checked the GDS of run 19 (6b6a229), which the flow of 45f143d
+rebuilds byte for byte apart from the GDS dates. ``make drc-extra`` ran
+three parts side by side with fixed thread counts. Their times and
+results are listed in the following table.
+
+================================  ==========  =======  ===================================
+Part                              Time, s     Markers  Result
+================================  ==========  =======  ===================================
+rule tables and density           2,934       9,334    finished
+extra rules, latch-up rules off   10,832      4        finished
+whole extra-rule deck             9,009       n/a      stopped in the latch-up rules
+================================  ==========  =======  ===================================
+
+The markers are listed in the following table.
+
+=========================================  =======  =========================================
 Rule                                       Markers  Cause
-=========================================  =======  =======================================
-metal1_pin_Offgrid                         9,216    pin shapes inside the kit's SRAM macros
-M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h         106      no metal fill in the block
-TM1.c, TM2.c, M4.j, M5.j and others        9        density of the top metals and of
-                                                    Metal4 and Metal5 without fill
-=========================================  =======  =======================================
+=========================================  =======  =========================================
+metal1_pin_Offgrid                         9,216    Metal1 pin shapes inside the kit's SRAMs
+M2.c1 (Metal2 endcap over Via1)            4        inside the kit's 2-port SRAM, cell
+                                                    RM_IHPSG13_2P_ROWDEC6
+M1Fil.h to M5Fil.h                         110      no metal fill in the block
+M1.j to M5.j, TM1.c, TM2.c                 7        global metal densities without fill
+AFil.g                                     1        global Activ density, 28.3 % of 35 %
+=========================================  =======  =========================================
 
-Every marker of the first kind lies inside an SRAM, at its Metal1 pins
-(for example at 2,766.881, 1,723.86 um in ``u_ctx_ram``), so it is in the
-kit's own layout and not fixed here. The density markers ask for metal
-fill, which this block does not draw. The chip's fill must cover the
-block, or the block must get a fill step before a tape-out of its own.
+Every marker of the first two kinds lies inside an SRAM macro (the
+off-grid markers on the macros' Metal1 pins, the endcap markers in the row
+decoder of the 2-port macro), so they are in the kit's layout and are not
+fixed here. The density markers
+come from the missing fill. A metal fill was tried and not kept, because
+it broke the clock skew target (``runs/r12_metal_fill.rst``), so the
+chip's fill must cover the block.
+
+The whole extra-rule deck was stopped after 9,009 s to free the machine
+for the sign-off of the fill trial. It prints its rules only at its end,
+so the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 have not given a
+result on any layout of this block.
 
 3 Not run
 =========
 
-The deck of the extra rules has not completed on any layout, and the full
-deck was not run on the closed base or on the ECO database. Both stand
-open in ``signoff/pending``.
+The latch-up rules of the extra-rule deck have not completed, and the
+extra rules were not run on the ECO database, which is the same layout.
+Both stand open in ``signoff/pending``.

@@ -54,8 +54,8 @@ to = ["u_stream_out.base", "u_stream_out.buffer", "u_stream_out.bytes", "u_strea
 reason = "a descriptor is read only after the synchronized write pointer shows it, and stays unchanged until the read pointer passes it"
 
 # Decks
-# The kit's extra rules run on one core and take hours on this die, so they
-# are left out here as at a release of over 10,000 cells. They are run on
-# each database once by the kit's own script (make drc-extra).
+# The kit's extra rules take three hours on this die, and their latch-up
+# rule LU.a did not finish in over two, so they are left out here as at a
+# release of over 10,000 cells. make drc-extra runs them once on a layout.
 [decks]
 extra_rules = false
