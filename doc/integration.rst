@@ -242,7 +242,10 @@ lc3e_func.sdc, lc3e_shift.sdc               constraints of each mode, at the slo
 ==========================================  ==============================================
 
 Each Liberty model is written in a session of its own, with the cell
-libraries and parasitics of one corner and the period of its database. The
+libraries and parasitics of one corner and the period of its database, so
+the fast model carries no slow delays. In the base views of run 19 the
+clock-to-output delay of ``m_axis_tvalid`` at the smallest table entry is
+1.23 ns slow, 0.76 ns typical and 0.50 ns fast. The
 models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` are held
 there by case analysis, so they carry no timing arcs. Path exceptions
 given with ``-through`` or ``-to`` are left out of the models, so a model
@@ -259,9 +262,12 @@ The delivered layout has the following open items:
 
 * The closed base's first global route keeps 5 tracks over capacity.
   Detailed routing is clean.
-* The kit's extra DRC rules (``make drc-extra``) did not finish on the
-  closed base.
-* The metal fill density rules M2Fil.h to M5Fil.h, TM1.c and TM2.c were
-  flagged on the earlier layout. The chip's fill must cover them.
-* The extra rules flag off-grid Metal1 pin markers inside the kit's SRAM
-  macros.
+* The kit's extra DRC rules (``make drc-extra``) give 9,216 off-grid
+  Metal1 pin markers and 4 Metal2 endcap markers (M2.c1), all inside the
+  kit's SRAM macros. Their latch-up rules did not finish on this die.
+* The block draws no metal fill, so the kit's density rules flag 110
+  windows of 800 um on Metal1 to Metal5 and the global densities of
+  Metal1 to TopMetal2 and Activ (118 markers). A block fill that met them on
+  Metal1 to TopMetal1 raised the ``clk_core`` skew to 0.222 ns and was not
+  kept. The chip's fill must cover the block and keep clear of its clock
+  nets.

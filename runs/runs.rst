@@ -38,6 +38,12 @@ Run     RTL            Stage reached     WNS, ns     TNS, ns    Hold, ns    Over
 19      6b6a229        sign-off, full    +0.560      0          +0.115      n/a       0 (3)   1.63        R09
 20      e3aa5cc        sign-off, ECO     +0.213 (5)  0          +0.115      n/a       0 (3)   1.63        R10
 21      2ccc353        DRC, extra rules  n/a         n/a        n/a         n/a       (6)     n/a         R11
+22      a83904b        final, GDS        +0.555      0          +0.118      5         0       1.63        (7)
+23      6b6a229        DRC, extra rules  n/a         n/a        n/a         n/a       (8)     n/a         R11
+24      bbec415 (9)    final, GDS        n/a         n/a        n/a         5         46 (10) 1.63        R12
+25      bbec415 (9)    final, GDS        n/a         n/a        n/a         5         3 (10)  1.63        R12
+26      bbec415 (9)    final, GDS        n/a         n/a        n/a         5         2 (10)  1.63        R12
+27      38e1b50        sign-off, full    +0.440 (11) 0          +0.126 (11) 5         (12)    1.63        R12
 ======  =============  ================  ==========  =========  ==========  ========  ======  ==========  ======
 
 Notes to the table:
@@ -52,6 +58,22 @@ Notes to the table:
 5. At 8.333 ns, the ECO's period.
 6. Stopped before the deck of the extra rules finished; 9,331 markers in
    the finished tables.
+7. The flow after the comment fix of R20, rebuilt from run 19's netlist.
+   DEF, database, netlist and SPEF are byte-identical to run 19's, and the
+   GDS differs in its dates only.
+8. 9,334 markers in the rule tables and density, 4 in the extra rules
+   without their latch-up rules; the latch-up rules did not finish. All
+   but the 118 density markers lie inside the kit's SRAMs.
+9. Metal fill trials in a working tree on run 19's routed database, with
+   the fill settings of ``runs/r12_metal_fill.rst``. Run 26's settings are
+   those of bbec415.
+10. Density markers of the kit's density deck; the kit's metal tables were
+    clean on runs 25 and 26.
+11. The flow's extraction. ``clk_core`` skew at the slow corner was
+    0.222 ns, so the layout target check failed.
+12. Both sign-off runs were ended by the machine's memory limit while DRC,
+    LVS and the RTL comparison ran. The checks that had finished passed
+    (23 of the base, 24 of the ECO database besides its open frozen item).
 
 Runs 9 to 17 were made on the frozen netlist of b105c1c with the flow of
 the working tree before 76d0933, and 17 and 18 with that commit's flow in

@@ -360,6 +360,13 @@ decap cells break rule M1.b of the kit's deck. The block pins are drawn on
 the metal datatype as well as the pin datatype, and the GDS step checks
 this.
 
+The block draws no metal fill. A fill of Metal1 to TopMetal1 that met the
+kit's density rules raised the slow-corner ``clk_core`` skew from 0.192 to
+0.222 ns, because its coupling loads the clock nets after the tree is
+balanced (``runs/r12_metal_fill.rst``). The chip's fill must therefore
+cover the block and keep clear of the block's clock nets, or the block's
+tree must be balanced again with the fill in place.
+
 The results of the closed base (run 16), timed by the flow on the corner
 parasitics, are given in the following table.
 
