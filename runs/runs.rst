@@ -14,37 +14,39 @@ router's after detailed routing, or the sign-off deck's where stated. Area
 is the standard-cell area at the stage reached. A record in this folder
 gives the detail of each run that decided something.
 
-======  =============  ================  ==========  =========  ==========  ========  ======  ==========  ======
-Run     RTL            Stage reached     WNS, ns     TNS, ns    Hold, ns    Overflow  DRC     Area, mm2   Record
-======  =============  ================  ==========  =========  ==========  ========  ======  ==========  ======
-1       04:07 files    synthesis         +0.30       0          n/a         n/a       n/a     1.70        R01
-2       04:07 files    global route      +0.67       -145 (1)   n/a         521       n/a     2.07        R02
-3       04:39 files    final, GDS        +0.646      0          +0.064      36        0       1.80        R04
-4       361679b        synthesis, 2-6    see R01     n/a        n/a         n/a       n/a     0.99-1.39   R01
-5       b105c1c        final, GDS        +0.691      0          +0.054      214 (2)   0       1.61        R06
-6       b105c1c        sign-off, full    +0.351      0          +0.043      n/a       0 (3)   1.61        R06
-7       2ccc353        final, GDS        +0.661      0          +0.044      23        0       1.61        R08
-8       2ccc353        sign-off, full    +0.593      0          +0.010      n/a       0 (3)   1.62        R08
-9       b105c1c        global route      n/a         n/a        n/a         43        n/a     n/a         R09
-10      b105c1c        global route      n/a         n/a        n/a         84        n/a     n/a         R09
-11      b105c1c        final, GDS        +0.722 (4)  0          +0.012 (4)  21        0       n/a         R09
-12      b105c1c        global route      n/a         n/a        n/a         27        n/a     n/a         R09
-13      b105c1c        global route      n/a         n/a        n/a         32        n/a     n/a         R09
-14      b105c1c        final, GDS        +0.556      0          +0.112      5         0       n/a         R09
-15      b105c1c        final, GDS        n/a         n/a        +0.135 (4)  12        0       n/a         R09
-16      76d0933        final, GDS        +0.555      0          +0.118      5         0       1.63        R09
-17      76d0933        sign-off, full    +0.560      0          +0.115      n/a       0 (3)   1.63        R09
-18      76d0933        sign-off, timing  +0.213 (5)  0          +0.115      n/a       n/a     1.63        R10
-19      6b6a229        sign-off, full    +0.560      0          +0.115      n/a       0 (3)   1.63        R09
-20      e3aa5cc        sign-off, ECO     +0.213 (5)  0          +0.115      n/a       0 (3)   1.63        R10
-21      2ccc353        DRC, extra rules  n/a         n/a        n/a         n/a       (6)     n/a         R11
-22      a83904b        final, GDS        +0.555      0          +0.118      5         0       1.63        (7)
-23      6b6a229        DRC, extra rules  n/a         n/a        n/a         n/a       (8)     n/a         R11
-24      bbec415 (9)    final, GDS        n/a         n/a        n/a         5         46 (10) 1.63        R12
-25      bbec415 (9)    final, GDS        n/a         n/a        n/a         5         3 (10)  1.63        R12
-26      bbec415 (9)    final, GDS        n/a         n/a        n/a         5         2 (10)  1.63        R12
-27      38e1b50        sign-off, full    +0.440 (11) 0          +0.126 (11) 5         (12)    1.63        R12
-======  =============  ================  ==========  =========  ==========  ========  ======  ==========  ======
+======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
+Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Overflow  DRC       Area, mm2   Record
+======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
+1       04:07 files    synthesis         +0.30        0          n/a          n/a       n/a       1.70        R01
+2       04:07 files    global route      +0.67        -145 (1)   n/a          521       n/a       2.07        R02
+3       04:39 files    final, GDS        +0.646       0          +0.064       36        0         1.80        R04
+4       361679b        synthesis, 2-6    see R01      n/a        n/a          n/a       n/a       0.99-1.39   R01
+5       b105c1c        final, GDS        +0.691       0          +0.054       214 (2)   0         1.61        R06
+6       b105c1c        sign-off, full    +0.351       0          +0.043       n/a       0 (3)     1.61        R06
+7       2ccc353        final, GDS        +0.661       0          +0.044       23        0         1.61        R08
+8       2ccc353        sign-off, full    +0.593       0          +0.010       n/a       0 (3)     1.62        R08
+9       b105c1c        global route      n/a          n/a        n/a          43        n/a       n/a         R09
+10      b105c1c        global route      n/a          n/a        n/a          84        n/a       n/a         R09
+11      b105c1c        final, GDS        +0.722 (4)   0          +0.012 (4)   21        0         n/a         R09
+12      b105c1c        global route      n/a          n/a        n/a          27        n/a       n/a         R09
+13      b105c1c        global route      n/a          n/a        n/a          32        n/a       n/a         R09
+14      b105c1c        final, GDS        +0.556       0          +0.112       5         0         n/a         R09
+15      b105c1c        final, GDS        n/a          n/a        +0.135 (4)   12        0         n/a         R09
+16      76d0933        final, GDS        +0.555       0          +0.118       5         0         1.63        R09
+17      76d0933        sign-off, full    +0.560       0          +0.115       n/a       0 (3)     1.63        R09
+18      76d0933        sign-off, timing  +0.213 (5)   0          +0.115       n/a       n/a       1.63        R10
+19      6b6a229        sign-off, full    +0.560       0          +0.115       n/a       0 (3)     1.63        R09
+20      e3aa5cc        sign-off, ECO     +0.213 (5)   0          +0.115       n/a       0 (3)     1.63        R10
+21      2ccc353        DRC, extra rules  n/a          n/a        n/a          n/a       (6)       n/a         R11
+22      a83904b        final, GDS        +0.555       0          +0.118       5         0         1.63        (7)
+23      6b6a229        DRC, extra rules  n/a          n/a        n/a          n/a       (8)       n/a         R11
+24      bbec415 (9)    final, GDS        n/a          n/a        n/a          5         46 (10)   1.63        R12
+25      bbec415 (9)    final, GDS        n/a          n/a        n/a          5         3 (10)    1.63        R12
+26      bbec415 (9)    final, GDS        n/a          n/a        n/a          5         2 (10)    1.63        R12
+27      38e1b50        sign-off, full    +0.440 (11)  0          +0.126 (11)  5         (12)      1.63        R12
+28      247b9eb        sign-off, full    +0.560       0          +0.115       5         0 (3)     1.63        (13)
+29      247b9eb        sign-off, ECO     +0.213 (5)   0          +0.115       n/a       0 (3)     1.63        (13)
+======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
 
@@ -74,11 +76,23 @@ Notes to the table:
 12. Both sign-off runs were ended by the machine's memory limit while DRC,
     LVS and the RTL comparison ran. The checks that had finished passed
     (23 of the base, 24 of the ECO database besides its open frozen item).
+13. ``make signoff`` from a clean checkout of 247b9eb, whose layout
+    scripts equal those of a83904b. Every figure written to ``runs/signoff.csv``
+    equals that of runs 19 and 20. The SHA-256 sums of the base's final
+    files, for comparison with later rebuilds, are
+
+    - ``6_final.odb``
+      c44325649269be6ea0dc8036dbfc89138c0eda110e9b5d3959a2dee3a1cf6271
+    - ``6_final.def``
+      216c49b116283867165affd1d630645ccbd193eabdfa717dcc1fc4ae31d608a1
+    - ``6_final.v``
+      691784d82e3901579e00aa271c13ee6e39bde06eec4e81b354c1406675b8415a
 
 Runs 9 to 17 were made on the frozen netlist of b105c1c with the flow of
 the working tree before 76d0933, and 17 and 18 with that commit's flow in
 the working tree. Runs 19 and 20 are the sign-off of both databases from a
-clean checkout by ``make signoff``, the ECO's made again at e3aa5cc.
+clean checkout by ``make signoff``, the ECO's made again at e3aa5cc. Runs
+28 and 29 are the same sign-off from a clean checkout of 247b9eb.
 
 The runs before 3c9fe0e used the units as they stood in the working tree
 before their first commit, so their RTL is named by the time of the
