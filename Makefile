@@ -172,6 +172,18 @@ drc-extra:
 	md5sum $(DRC_DIR)/lc3e.gds > $(DRC_DIR)/gds.md5
 	sh flow/drc_extra.sh $(DRC_DIR) $(DRC_KIT) $(PYTHON_EXE)
 
+# The deck's latch-up rules alone, which the whole deck reaches only last
+LU_DIR      ?= $(BUILD)/drc_latchup/$(DRC_VARIANT)
+LU_THREADS  ?= 8
+
+.PHONY: drc-latchup
+drc-latchup:
+	rm -rf $(LU_DIR)
+	mkdir -p $(LU_DIR)
+	cp $(DRC_GDS) $(LU_DIR)/lc3e.gds
+	md5sum $(LU_DIR)/lc3e.gds > $(LU_DIR)/gds.md5
+	sh flow/drc_latchup.sh $(LU_DIR) $(DRC_KIT) $(LU_THREADS)
+
 # ============================================================================
 # Sign-off
 # ============================================================================
