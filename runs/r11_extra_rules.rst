@@ -66,9 +66,23 @@ for the sign-off of the fill trial. It prints its rules only at its end,
 so the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 have not given a
 result on any layout of this block.
 
-3 Not run
+3 Latch-up rules alone
+======================
+
+Run 30 ran the deck's latch-up rules alone on the GDS of run 28 (247b9eb)
+by ``make drc-latchup``. The target writes a run-time deck into the build
+folder from the kit's: its set-up and layer derivations (the lines ahead of
+its first rule) and its latch-up block, five rules. It ran with 8 threads
+in deep mode, but used one core (109 to 115 % CPU) and 7.0 GB. After
+10,180 s it had written no rule's result, and it was stopped to leave time
+for the hand-off. Its main thread was then inside one compound region
+operation of KLayout's deep mode, which does not say which rule. Whether
+the time went to the layer derivations or to LU.a, which grows every
+n-well tie by 20 um inside the n-well in steps of 0.1 um, was not found.
+
+4 Not run
 =========
 
-The latch-up rules of the extra-rule deck have not completed, and the
-extra rules were not run on the ECO database, which is the same layout.
-Both stand open in ``signoff/pending``.
+The latch-up rules have not completed on any layout of this block (runs
+21, 23 and 30), and the extra rules were not run on the ECO database,
+which is the same layout. Both stand open in ``signoff/pending``.

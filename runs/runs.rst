@@ -46,6 +46,7 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 27      38e1b50        sign-off, full    +0.440 (11)  0          +0.126 (11)  5         (12)      1.63        R12
 28      247b9eb        sign-off, full    +0.560       0          +0.115       5         0 (3)     1.63        (13)
 29      247b9eb        sign-off, ECO     +0.213 (5)   0          +0.115       n/a       0 (3)     1.63        (13)
+30      247b9eb        DRC, latch-up     n/a          n/a        n/a          n/a       (14)      n/a         R11
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -87,6 +88,9 @@ Notes to the table:
       216c49b116283867165affd1d630645ccbd193eabdfa717dcc1fc4ae31d608a1
     - ``6_final.v``
       691784d82e3901579e00aa271c13ee6e39bde06eec4e81b354c1406675b8415a
+
+14. The deck's latch-up rules alone (``make drc-latchup``) on the GDS of
+    run 28, stopped after 10,180 s with no rule finished.
 
 Runs 9 to 17 were made on the frozen netlist of b105c1c with the flow of
 the working tree before 76d0933, and 17 and 18 with that commit's flow in
