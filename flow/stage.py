@@ -95,7 +95,29 @@ def stage_settings(settings, stage, variables):
     return chosen
 
 
-def step_inputs(step, results, settings, variables):
+# Paths are written by the place they are in, so that a moved checkout or
+# installation keeps its stamps. The build folder is tried before the
+# checkout that holds it, and a link is known by its target too.
+def place_table(flow_home, pdk_root):
+    repo = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    roots = [(os.path.join(repo, "build"), "build"), (repo, "."),
+             (flow_home, "${FLOW_HOME}"), (pdk_root, "${PDK_ROOT}")]
+    table = {}
+    for root, name in roots:
+        for place in (os.path.normpath(root), os.path.realpath(root)):
+            table.setdefault(place, name)
+    return sorted(table.items(), key=lambda item: len(item[0]), reverse=True)
+
+
+def placed(path, places):
+    for root, name in places:
+        if path == root or path.startswith(root.rstrip(os.sep) + os.sep):
+            rest = os.path.relpath(path, root)
+            return name if rest == "." else os.path.normpath(os.path.join(name, rest))
+    return path
+
+
+def step_inputs(step, results, settings, variables, homes, places):
     stage, inputs, _ = STEPS[step]
     lines = []
     for name in inputs:
@@ -105,10 +127,14 @@ def step_inputs(step, results, settings, variables):
         lines.append(f"input {name} {file_digest(path)}")
     if stage != "copy":
         for name, value in sorted(stage_settings(settings, stage, variables).items()):
-            lines.append(f"set {name}={value}")
-            for word in value.split():
+            words = [re.sub(r"\$\{(\w+)\}", lambda match: homes.get(match.group(1), match.group(0)), word)
+                     for word in value.split()]
+            written = [placed(os.path.abspath(word), places) if os.path.isabs(word) else word
+                       for word in words]
+            lines.append(f"set {name}={' '.join(written)}")
+            for word, text in zip(words, written):
                 if os.path.isfile(word):
-                    lines.append(f"file {word} {file_digest(word)}")
+                    lines.append(f"file {text} {file_digest(word)}")
     return lines
 
 
@@ -118,17 +144,21 @@ def main():
     parser.add_argument("--vars", required=True, help="vars.sh written by the flow")
     parser.add_argument("--variables", required=True, help="the flow's variables.yaml")
     parser.add_argument("--run", required=True, help="command that runs one step, {step} replaced")
+    parser.add_argument("--flow-home", required=True, help="the flow's installation")
+    parser.add_argument("--pdk-root", required=True)
     parser.add_argument("steps", nargs="+")
     args = parser.parse_args()
 
     settings = read_settings(args.vars)
     with open(args.variables) as handle:
         variables = yaml.safe_load(handle)
+    homes = {"FLOW_HOME": os.path.abspath(args.flow_home), "PDK_ROOT": os.path.abspath(args.pdk_root)}
+    places = place_table(homes["FLOW_HOME"], homes["PDK_ROOT"])
 
     for step in args.steps:
         if step not in STEPS:
             sys.exit(f"stage: unknown step {step}")
-        lines = step_inputs(step, args.results, settings, variables)
+        lines = step_inputs(step, args.results, settings, variables, homes, places)
         stamp = os.path.join(args.results, f"{step}.inputs")
         outputs = [os.path.join(args.results, name) for name in STEPS[step][2]]
         previous = open(stamp).read().splitlines() if os.path.isfile(stamp) else []

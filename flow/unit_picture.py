@@ -344,20 +344,30 @@ class Canvas:
             self.pixels[start:start + 3] = bytes(color)
 
     def fill(self, box, color):
-        x1, x2, y1, y2 = self.span(box)
+        self.fill_span(self.span(box), color)
+
+    def hatch(self, box, color, rising, pitch=5):
+        self.hatch_span(self.span(box), color, rising, pitch)
+
+    def outline(self, box, color, dashed=False):
+        self.outline_span(self.span(box), color, dashed)
+
+    def fill_span(self, span, color):
+        x1, x2 = max(0, span[0]), min(self.width, span[1])
+        y1, y2 = max(0, span[2]), min(self.height, span[3])
         for row in range(y1, y2):
             start = (row * self.width + x1) * 3
             self.pixels[start:start + (x2 - x1) * 3] = bytes(color) * (x2 - x1)
 
-    def hatch(self, box, color, rising, pitch=5):
-        x1, x2, y1, y2 = self.span(box)
+    def hatch_span(self, span, color, rising, pitch=5):
+        x1, x2, y1, y2 = span
         for row in range(y1, y2):
             for column in range(x1, x2):
                 if ((column + row) if rising else (column - row)) % pitch == 0:
                     self.put(column, row, color)
 
-    def outline(self, box, color, dashed=False):
-        x1, x2, y1, y2 = self.span(box)
+    def outline_span(self, span, color, dashed=False):
+        x1, x2, y1, y2 = span
         for column in range(x1, x2):
             if not dashed or column % 6 < 4:
                 self.put(column, y1, color)
@@ -366,6 +376,19 @@ class Canvas:
             if not dashed or row % 6 < 4:
                 self.put(x1, row, color)
                 self.put(x2 - 1, row, color)
+
+    def extend(self, rows, color):
+        self.pixels += bytes(color) * (self.width * rows)
+        self.height += rows
+
+    def text(self, x, y, string, color, scale):
+        for char in string:
+            for row, bits in enumerate(GLYPHS[char].split()):
+                for column, bit in enumerate(bits):
+                    if bit == "#":
+                        self.fill_span((x + column * scale, x + (column + 1) * scale,
+                                        y + row * scale, y + (row + 1) * scale), color)
+            x += (GLYPH_WIDTH + 1) * scale
 
     def write(self, path):
         stride = self.width * 3
@@ -425,6 +448,115 @@ def draw_cells(canvas, boxes, colors):
                     best, choice = value, index
         if total >= COVERAGE:
             canvas.pixels[pixel * 3:pixel * 3 + 3] = palette[choice]
+
+
+# ============================================================================
+# Legend
+# ============================================================================
+
+# Glyphs five columns wide, as rows from the top. Letters stand on row 6 and
+# descenders reach down to row 8. Rows left off at the bottom are blank.
+GLYPH_WIDTH  = 5
+GLYPH_HEIGHT = 9
+GLYPHS = {
+    " ": "",
+    "*": "..... ..#.. #.#.# .###. #.#.# ..#..",
+    ",": "..... ..... ..... ..... ..... .##.. .##.. ..#.. .#...",
+    "-": "..... ..... ..... ..... .###.",
+    "_": "..... ..... ..... ..... ..... ..... ..... #####",
+    "0": ".###. #...# #..## #.#.# ##..# #...# .###.",
+    "1": "..#.. .##.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "2": ".###. #...# ....# ...#. ..#.. .#... #####",
+    "3": "##### ...#. ..#.. ...#. ....# #...# .###.",
+    "4": "...#. ..##. .#.#. #..#. ##### ...#. ...#.",
+    "5": "##### #.... ####. ....# ....# #...# .###.",
+    "6": "..##. .#... #.... ####. #...# #...# .###.",
+    "7": "##### ....# ...#. ..#.. .#... .#... .#...",
+    "8": ".###. #...# #...# .###. #...# #...# .###.",
+    "9": ".###. #...# #...# .#### ....# ...#. .##..",
+    "A": ".###. #...# #...# ##### #...# #...# #...#",
+    "M": "#...# ##.## #.#.# #.#.# #...# #...# #...#",
+    "R": "####. #...# #...# ####. #.#.. #..#. #...#",
+    "S": ".#### #.... #.... .###. ....# ....# ####.",
+    "a": "..... ..... .###. ....# .#### #...# .####",
+    "b": "#.... #.... ####. #...# #...# #...# ####.",
+    "c": "..... ..... .###. #.... #.... #...# .###.",
+    "d": "....# ....# .#### #...# #...# #...# .####",
+    "e": "..... ..... .###. #...# ##### #.... .###.",
+    "f": "..##. .#..# .#... ###.. .#... .#... .#...",
+    "g": "..... ..... .#### #...# #...# #...# .#### ....# .###.",
+    "h": "#.... #.... #.##. ##..# #...# #...# #...#",
+    "i": "..#.. ..... .##.. ..#.. ..#.. ..#.. .###.",
+    "j": "...#. ..... ..##. ...#. ...#. ...#. ...#. #..#. .##..",
+    "k": "#.... #.... #..#. #.#.. ##... #.#.. #..#.",
+    "l": ".##.. ..#.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "m": "..... ..... ##.#. #.#.# #.#.# #.#.# #.#.#",
+    "n": "..... ..... #.##. ##..# #...# #...# #...#",
+    "o": "..... ..... .###. #...# #...# #...# .###.",
+    "p": "..... ..... ####. #...# #...# #...# ####. #.... #....",
+    "q": "..... ..... .#### #...# #...# #...# .#### ....# ....#",
+    "r": "..... ..... #.##. ##..# #.... #.... #....",
+    "s": "..... ..... .#### #.... .###. ....# ####.",
+    "t": ".#... .#... ###.. .#... .#... .#..# ..##.",
+    "u": "..... ..... #...# #...# #...# #..## .##.#",
+    "v": "..... ..... #...# #...# #...# .#.#. ..#..",
+    "w": "..... ..... #...# #...# #.#.# #.#.# .#.#.",
+    "x": "..... ..... #...# .#.#. ..#.. .#.#. #...#",
+    "y": "..... ..... #...# #...# #...# #...# .#### ....# .###.",
+    "z": "..... ..... ##### ...#. ..#.. .#... #####",
+}
+
+TEXT_SCALE    = 2
+SWATCH        = (28, 14)
+SWATCH_GAP    = 8
+COLUMN_GAP    = 24
+LINE_PITCH    = 24
+LEGEND_MARGIN = 12
+PAPER         = (255, 255, 255)
+INK           = (  0,   0,   0)
+
+
+def entry_width(name):
+    return SWATCH[0] + SWATCH_GAP + len(name) * (GLYPH_WIDTH + 1) * TEXT_SCALE
+
+
+# Entries run down the columns. The fewest rows are taken whose columns
+# fit the width.
+def legend_columns(entries, width):
+    for rows in range(1, len(entries) + 1):
+        columns = [entries[start:start + rows] for start in range(0, len(entries), rows)]
+        widths = [max(entry_width(entry[0]) for entry in column) for column in columns]
+        if 2 * LEGEND_MARGIN + sum(widths) + COLUMN_GAP * (len(columns) - 1) <= width:
+            break
+    return columns, widths, rows
+
+
+def draw_swatch(canvas, span, kind, color):
+    if kind == "fill":
+        canvas.fill_span(span, color)
+    elif kind == "macro":
+        canvas.fill_span(span, color)
+        canvas.outline_span(span, OUTLINE)
+    else:
+        canvas.fill_span(span, CORE)
+        canvas.hatch_span(span, color, rising=kind == "hard")
+        canvas.outline_span(span, color, dashed=kind == "soft")
+
+
+def draw_legend(canvas, entries):
+    columns, widths, rows = legend_columns(entries, canvas.width)
+    top = canvas.height
+    canvas.extend(2 * LEGEND_MARGIN + rows * LINE_PITCH, PAPER)
+    canvas.fill_span((0, canvas.width, top, top + 1), INK)
+    text_height = GLYPH_HEIGHT * TEXT_SCALE
+    x = LEGEND_MARGIN
+    for column, width in zip(columns, widths):
+        y = top + LEGEND_MARGIN + (LINE_PITCH - text_height) // 2
+        for name, kind, color in column:
+            draw_swatch(canvas, (x, x + SWATCH[0], y, y + SWATCH[1]), kind, color)
+            canvas.text(x + SWATCH[0] + SWATCH_GAP, y, name, INK, TEXT_SCALE)
+            y += LINE_PITCH
+        x += width + COLUMN_GAP
 
 
 # ============================================================================
@@ -516,13 +648,23 @@ def main():
     canvas.outline(core, OUTLINE, dashed=True)
     canvas.outline(die, OUTLINE)
 
+    # legend strip below the die
+    entries = [(label, "fill", color) for label, color in colors.items()]
+    entries += [("SRAM", "macro", MACRO), ("SRAM pin edge", "fill", PIN_EDGE),
+                ("keep-out", "hard", HARD), ("channel blockage", "soft", SOFT)]
+    missing = sorted({char for name, _, _ in entries for char in name} - GLYPHS.keys())
+    if missing:
+        print(f"unit_picture: no glyph for {' '.join(repr(char) for char in missing)}")
+        return 2
+    draw_legend(canvas, entries)
+
     try:
         canvas.write(args.png)
     except OSError as error:
         print(f"unit_picture: cannot write {args.png}: {error}")
         return 2
 
-    # legend
+    # cells by unit
     counts = Counter(labels.get(name, UNLABELLED[0]) for name in cells)
     print(f"unit_picture: {args.png} {canvas.width} x {canvas.height}, {len(cells)} cells, "
           f"{len(macros)} macros, {len(blockages)} placement blockages")
