@@ -36,7 +36,7 @@ PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 PNR_STEPS = python3 $(PNR_ROOT)/flow/stage.py --results $(PNR_RESULTS) \
             --vars $(PNR_OBJECTS)/vars.sh --variables $(FLOW_HOME)/scripts/variables.yaml \
-            --run '$(PNR_ORFS) do-{step}'
+            --flow-home $(FLOW_HOME) --pdk-root $(PDK_ROOT) --run '$(PNR_ORFS) do-{step}'
 
 PNR_FLOORPLAN_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
                       2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
