@@ -49,6 +49,17 @@ WEST_PORTS = [r"s_axis_\w+(\[\d+\])?", r"clk_core", r"core_rst_n", r"scan_en", r
 EAST_PORTS = [r"m_axis_\w+(\[\d+\])?", r"clk_link", r"link_rst_n", r"scan_out\[[0-7]\]",
               r"scan_in\[7\]"]
 
+# Pin groups, south to north on their edge, each in this order and with no
+# other pin among them
+PIN_GROUPS = [
+    ("west", ["core_rst_n", "clk_core", "s_axis_tvalid", "s_axis_tready", "s_axis_tuser", "s_axis_tlast"]
+             + [f"s_axis_tdata[{bit}]" for bit in range(32)]),
+    ("west", ["scan_en", "test_mode"] + [f"scan_in[{chain}]" for chain in range(7)]),
+    ("east", ["link_rst_n", "clk_link", "m_axis_tready", "m_axis_tvalid", "m_axis_tuser", "m_axis_tlast"]
+             + [f"m_axis_tkeep[{byte}]" for byte in range(4)] + [f"m_axis_tdata[{bit}]" for bit in range(32)]),
+    ("east", ["scan_in[7]"] + [f"scan_out[{chain}]" for chain in range(8)]),
+]
+
 CHAIN_CLOCKS = {chain: "clk_core" for chain in range(7)}
 CHAIN_CLOCKS[7] = "clk_link"
 ASYNCHRONOUS_PORTS = ["core_rst_n", "link_rst_n"]
@@ -414,6 +425,24 @@ def check_pins(report, design):
     ports = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
     report.check(all(pin["placed"] for pin in design["pins"].values()),
                  f"{len(ports)} signal ports on their edges")
+
+    # interface groups in order along their edge
+    edges = defaultdict(list)
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["placed"] is None:
+            continue
+        x, y = pin["placed"][0] / design["dbu"], pin["placed"][1] / design["dbu"]
+        edge = "west" if abs(x - die[0]) < 1.0 else "east" if abs(x - die[2]) < 1.0 else "inside"
+        edges[edge].append((y, name.replace("\\", "")))
+    grouped = set()
+    for edge, names in PIN_GROUPS:
+        order = [name for _, name in sorted(edges[edge])]
+        grouped |= set(names)
+        start = order.index(names[0]) if names[0] in order else -1
+        report.check(start >= 0 and order[start:start + len(names)] == names,
+                     f"{edge} pins {names[0]} to {names[-1]} together, south to north in order")
+    report.check(grouped == {name.replace("\\", "") for name in ports},
+                 f"{len(grouped)} of {len(ports)} signal ports in a pin group")
 
 
 def check_layers(report, design, settings, fastroute_text, layers):

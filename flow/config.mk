@@ -60,9 +60,9 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-export IO_CONSTRAINTS      = $(FLOW_DIR)/io_pins.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
@@ -83,7 +83,6 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_PINS_ARGS               = -min_distance 4 -min_distance_in_tracks
 
 # ============================================================================
 # Clock tree

@@ -119,20 +119,34 @@ take the tracks that cross it.
 8.4 Pins
 --------
 
-Each interface has its own edge, and every pin is placed on Metal3. West
-pins stand in the middle band, 10 um clear of the keep-outs of the macro
-rows. The east pins keep clear of both frame buffers by 10 um. The positions for the
-current core are given in the following table, from the die's south edge.
+Every signal pin is a Metal3 rectangle on the west or the east edge, and
+each interface forms one group of pins, 1.68 um apart, with the bits of
+each bus in index order from south to north and its clock and reset at the
+south end. The pins are placed by ``flow/pins.tcl`` after the macros, from
+the macros' positions, and the pin placer finds them all fixed. The groups
+are listed in the following table, south to north on each edge.
 
-=========  ====================================================  ====================
-Edge       Ports                                                 Span, um
-=========  ====================================================  ====================
-West       s_axis_*, clk_core, core_rst_n, scan_en, test_mode,   264.02 to 1,641.10
-           scan_in[6:0]
-East       m_axis_*, above ``u_fbuf_ram0``                       819.81 to 1,641.10
-East       clk_link, link_rst_n, scan_in[7], scan_out[7:0],      521.19 to 662.84
-           between the frame buffers
-=========  ====================================================  ====================
+=====  ===================================================================  ===========================
+Edge   Pins, south to north                                                 Place
+=====  ===================================================================  ===========================
+West   scan_en, test_mode, scan_in[0] to scan_in[6]                         middle of the lower half of
+                                                                            the band between the PCM
+                                                                            memories' keep-outs
+West   core_rst_n, clk_core, s_axis_tvalid, s_axis_tready, s_axis_tuser,    from the middle of that
+       s_axis_tlast, s_axis_tdata[0] to s_axis_tdata[31]                    band northwards
+East   scan_in[7], scan_out[0] to scan_out[7]                               middle of the channel
+                                                                            between the frame buffers
+East   link_rst_n, clk_link, m_axis_tready, m_axis_tvalid, m_axis_tuser,    from 30 um above
+       m_axis_tlast, m_axis_tkeep[0] to m_axis_tkeep[3], m_axis_tdata[0]    ``u_fbuf_ram0`` northwards
+       to m_axis_tdata[31]
+=====  ===================================================================  ===========================
+
+Every band keeps 10 um clear of the keep-outs around it. The stream input
+sits at the middle of the west edge, where ``clk_core`` enters the tree.
+The stream output starts right above the upper frame buffer, because its
+data comes from the buffers' read ports round the buffer's east end. A
+group that does not fit its band stops the flow. The positions of the
+current layout are given in the integration notes.
 
 8.5 Power grid
 --------------
@@ -242,7 +256,7 @@ Macros                   orientation and pin side of section 8.2, fixed,       e
                          inside the core, rows in order, cluster in place,
                          frame buffers 40 um clear of the east edge
 Keep-outs                40 um on the pin side, 20 um elsewhere                exact
-Pins                     edges of section 8.4                                  exact
+Pins                     edges, groups and order of section 8.4                exact
 Layers                   signals on Metal1 to Metal5, no supply on TopMetal2   exact
 Scan                     8 chains, clocks of section 8.7, no chain ending on   exact
                          a synchronizer, every flop on a chain
