@@ -42,6 +42,7 @@ MACROS = {
 NORTH_ORDER = ["u_pcm_ram0", "u_pitch_ram0", "u_win_ram", "u_ctx_ram"]
 SOUTH_ORDER = ["u_pcm_ram1", "u_pitch_ram1", "u_freq_ram", "u_bits_ram"]
 CLUSTER_CHANNEL = (115.0, 125.0)
+LANE_REGION = (356.0, 364.0)
 EAST_GAP = 41.0
 
 WEST_PORTS = [r"s_axis_\w+(\[\d+\])?", r"clk_core", r"core_rst_n", r"scan_en", r"test_mode",
@@ -390,8 +391,8 @@ def check_macros(report, design, lef, core):
                  f"vertical channel between the bank pairs {channel:.1f} um")
     upper = min(boxes["u_spec_ram0"][0][1], boxes["u_spec_ram1"][0][1])
     lower = max(boxes["u_spec_ram2"][0][3], boxes["u_spec_ram3"][0][3])
-    report.check(upper - lower >= 2 * PIN_SIDE_KEEPOUT,
-                 f"horizontal channel between the bank rows {upper - lower:.1f} um")
+    report.check(LANE_REGION[0] <= upper - lower <= LANE_REGION[1],
+                 f"lane region between the bank rows {upper - lower:.1f} um")
 
     # frame buffers on the east edge, facing each other, u_qspec_ram above
     upper_buffer, lower_buffer = boxes["u_fbuf_ram0"][0], boxes["u_fbuf_ram1"][0]

@@ -47,15 +47,18 @@ foreach {edge orient members} $row_macros {
 }
 
 # spectrum cluster: its 120 um vertical channel starts a fifth of the way
-# into u_win_ram, the pairs face a horizontal channel of 160 um
+# into u_win_ram, and the pairs face the lane region, 360 um between their
+# pin edges. The lane array and the crossbar are placed there, in reach of
+# all four banks.
 set win_x [lindex $macro_plan [expr {[lsearch -exact $macro_plan u_win_ram] + 2}]]
 set bank_width 596.48
 set bank_height 118.78
 set channel_x [on_site [expr {$win_x + 784.48 / 5.0}]]
 set cluster_x [on_site [expr {$channel_x - $bank_width}]]
 set right_x [on_site [expr {$channel_x + 120.48}]]
-set upper_y [on_row [expr {$height / 2.0 + 80.0}]]
-set lower_y [on_row [expr {$height / 2.0 - 80.0 - $bank_height}]]
+set lane_region 360.0
+set upper_y [on_row [expr {$height / 2.0 + $lane_region / 2.0}]]
+set lower_y [on_row [expr {$height / 2.0 - $lane_region / 2.0 - $bank_height}]]
 lappend macro_plan u_spec_ram0 R0 $cluster_x $upper_y u_spec_ram1 R0 $right_x $upper_y
 lappend macro_plan u_spec_ram2 MX $cluster_x $lower_y u_spec_ram3 MX $right_x $lower_y
 
@@ -118,15 +121,18 @@ foreach {wrapper orient x y} $macro_plan {
 }
 
 # The vertical channel between the bank pairs carries the routes between
-# the lane array and the north row, and cells in it took the tracks that
-# those routes need. A soft blockage keeps the placer out of it, from the
-# lower banks up to the north row's keep-out, where the coefficient bus
-# from u_win_ram comes down.
+# the lane region and the north row, and cells in it took the tracks that
+# those routes need. Soft blockages keep the placer out of it between the
+# upper banks up to the north row's keep-out, where the coefficient bus
+# from u_win_ram comes down, and between the lower banks. The lane region
+# between the pairs stays open.
 set channel_top [expr {floor(($height - $macro_height) / $row) * $row - $pin_side_halo}]
-set channel [odb::dbBlockage_create $block \
-  [expr {round(($core_x + $channel_x) * $dbu)}] [expr {round(($core_y + $lower_y) * $dbu)}] \
-  [expr {round(($core_x + $right_x) * $dbu)}] [expr {round(($core_y + $channel_top) * $dbu)}]]
-$channel setSoft
+foreach {bottom top} [list $upper_y $channel_top $lower_y [expr {$lower_y + $bank_height}]] {
+  set channel [odb::dbBlockage_create $block \
+    [expr {round(($core_x + $channel_x) * $dbu)}] [expr {round(($core_y + $bottom) * $dbu)}] \
+    [expr {round(($core_x + $right_x) * $dbu)}] [expr {round(($core_y + $top) * $dbu)}]]
+  $channel setSoft
+}
 
 if {$placed != [dict size $macros]} {
   utl::error FLW 3 "macros: $placed of [dict size $macros] macros placed"

@@ -59,8 +59,11 @@ order along the data flow.
 * The vertical channel of the spectrum cluster is 120 um wide and starts a
   fifth of the way into ``u_win_ram``, which feeds the coefficient bus down
   through it. The width comes from the global route (section 8.9). The
-  upper pair faces down, the lower pair faces up, and the cluster is
-  centred in the middle band with 160 um between the pin edges.
+  upper pair faces down and the lower pair faces up, across the lane
+  region, and the cluster is centred in the middle band with 360 um
+  between the pin edges. The lane array, the crossbar and the bank
+  request and read registers are placed in the lane region, within reach
+  of all four banks' pins.
 * The frame buffers stand 40 um clear of the east edge and face each other
   across 160 um. ``u_fbuf_ram1`` stands 160 um above the south row. The
   routes from their read registers to the stream output pass round the
@@ -84,10 +87,10 @@ u_pcm_ram1       416.64 x 191.34  MX           0.00        0.00        north
 u_pitch_ram1     236.80 x 191.34  MX           604.80      0.00        north
 u_freq_ram       784.48 x 191.34  MX           1,029.76    0.00        north
 u_bits_ram       784.48 x 191.34  MX           2,003.04    0.00        north
-u_spec_ram0      596.48 x 118.78  R0           589.92      1,009.26    south
-u_spec_ram1      596.48 x 118.78  R0           1,307.04    1,009.26    south
-u_spec_ram2      596.48 x 118.78  MX           589.92      729.54      north
-u_spec_ram3      596.48 x 118.78  MX           1,307.04    729.54      north
+u_spec_ram0      596.48 x 118.78  R0           589.92      1,111.32    south
+u_spec_ram1      596.48 x 118.78  R0           1,307.04    1,111.32    south
+u_spec_ram2      596.48 x 118.78  MX           589.92      631.26      north
+u_spec_ram3      596.48 x 118.78  MX           1,307.04    631.26      north
 u_fbuf_ram0      702.83 x 136.97  R0           2,044.80    650.16      south
 u_fbuf_ram1      702.83 x 136.97  MX           2,044.80    351.54      north
 u_qspec_ram      416.64 x 118.78  MX           2,186.88    827.82      north
@@ -97,8 +100,9 @@ Each edge row is 2,222.40 um of macro, which leaves three gaps of 188.16 um
 in the 2,787.84 um core. The middle band is 1,666.98 - 191.34 =
 1,475.64 um tall, and the keep-outs on the pin sides of both rows leave
 1,395.64 um of it for cells. The cluster spans 589.92 um to 1,903.52 um,
-and its horizontal channel of 160.94 um holds 80 um of keep-outs and
-80.94 um of cells. The floorplan with the cells coloured by unit is drawn
+and its lane region of 361.28 um holds 80 um of keep-outs and 281.28 um
+of cells over the cluster's width. The floorplan with the cells coloured by
+unit is drawn
 in ``doc/floorplan.png`` (``make unit-picture``).
 
 8.3 Keep-outs and rows
@@ -108,10 +112,12 @@ Every macro has a placement keep-out of 40 um on its pin side and 20 um on
 the other three sides, clipped at the core. The pin side holds the
 registers that capture the read data, which take no logic ahead of them.
 The vertical channel of the spectrum cluster carries a soft placement
-blockage from the lower banks up to the keep-out of the north row, because
-cells placed there took the tracks of the routes through it, and the
-coefficient bus from ``u_win_ram`` overflowed the channel's north mouth
-while the blockage ended at the cluster (section 8.9). Rows are cut 1 um clear of every
+blockage between the upper banks up to the keep-out of the north row, and
+another between the lower banks, because cells placed there took the
+tracks of the routes through it, and the coefficient bus from
+``u_win_ram`` overflowed the channel's north mouth while the blockage ended
+at the cluster (section 8.9). The lane region between the pairs has no
+blockage. Rows are cut 1 um clear of every
 macro, and row pieces narrower than 40 um are removed. The rows in the
 vertical channel are removed as well, so that no cell rails or supply vias
 take the tracks that cross it.
@@ -253,8 +259,9 @@ Item                     Target                                                T
 Utilization              cells and macros over the core                        56 % +- 1.5 %
 Outline                  core width over height                                1.5 +- 0.01
 Macros                   orientation and pin side of section 8.2, fixed,       exact
-                         inside the core, rows in order, cluster in place,
-                         frame buffers 40 um clear of the east edge
+                         inside the core, rows in order, cluster and lane
+                         region in place, frame buffers 40 um clear of the
+                         east edge
 Keep-outs                40 um on the pin side, 20 um elsewhere                exact
 Pins                     edges, groups and order of section 8.4                exact
 Layers                   signals on Metal1 to Metal5, no supply on TopMetal2   exact
