@@ -28,9 +28,10 @@ document are decimal unless written as ``0x`` hexadecimal.
 
 The ports are listed in the following table. Every input is driven by
 ``sg13g2_buf_4`` and every output carries 20 fF. The budgets apply in the
-``func`` mode. An input budget is the delay of the input after the clock edge
-at the pin, and an output budget is the time that the receiver needs before
-the next edge.
+``func`` mode. Budgets count from the mean arrival of the clock edge at the
+block's registers, not from the clock pin (integration notes, section 4).
+An input budget is the delay of the input after that edge, and an output
+budget is the time that the receiver needs before the next one.
 
 ==================  =====  ===  ==========  ======  =================================
 Port                Width  Dir  Clock       Edge    Budget
