@@ -2,7 +2,7 @@
 # fastroute.tcl : global routing layers and capacity
 # ============================================================================
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 # Capacity held back per layer for access to cell pins. A channel between
 # macros has no such pins, and with 65 % held back on Metal2 the spectrum
