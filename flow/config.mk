@@ -118,6 +118,17 @@ export POST_DETAIL_ROUTE_TCL = $(REPO_DIR)/tools/route_repair.tcl
 export ROUTED_CLOCK_SKEW     = 0.12
 export ROUTED_HOLD_MARGIN    = 0.10
 
+# Metal fill on Metal1 to TopMetal1 for the kit's density rules is drawn
+# by the same hook after those repairs, so the final extraction and
+# sign-off see it. Fill keeps 2 um from clock wires on their own layer and
+# stays off their footprint on the layers above and below. TopMetal2 stays
+# empty for the chip's routes, and the flow's own fill step (USE_FILL)
+# stays off.
+export METAL_FILL_TCL         = $(FLOW_DIR)/metal_fill.tcl
+export METAL_FILL_RULES       = $(FLOW_DIR)/fill.json
+export METAL_FILL_CLOCK_SPACE = 2.0
+
 # Decap cells break rule M1.b of the kit's deck, so rows are filled with
 # plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
