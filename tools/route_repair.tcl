@@ -20,3 +20,13 @@ set start [clock seconds]
 repair_routed_timing -rounds 2 -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_layers \
   -extract_args $extraction
 puts "route_repair: hold margin $::env(ROUTED_HOLD_MARGIN) ns, [expr {[clock seconds] - $start}] s"
+
+# Metal fill
+# The router treats fill as fixed metal. Fill drawn before these repairs
+# shut in the pins of the cells that they move and add, and their rounds
+# were undone, so the fill is drawn after them. It keeps clear of the
+# clock nets, so that the tree evened out above stays balanced.
+source $::env(METAL_FILL_TCL)
+set start [clock seconds]
+draw_metal_fill $::env(METAL_FILL_RULES) $::env(METAL_FILL_CLOCK_SPACE)
+puts "route_repair: metal fill, [expr {[clock seconds] - $start}] s"
