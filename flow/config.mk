@@ -33,10 +33,13 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-# Timing is repaired at the slow corner and held at the fast one.
+# Timing is repaired at the slow corner and held at the fast one. The setup
+# margin is what the routed base lost after the repair to sign-off's
+# extraction, the metal fill and an ECO round's rerouting (specification
+# section 8.6).
 export CORNERS            = slow fast
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.35
+export SETUP_SLACK_MARGIN = 0.26
 
 # ============================================================================
 # Floorplan
@@ -131,4 +134,3 @@ export METAL_FILL_CLOCK_SPACE = 2.0
 # Decap cells break rule M1.b of the kit's deck, so rows are filled with
 # plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-

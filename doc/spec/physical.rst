@@ -53,26 +53,30 @@ band. The instance is found by the name of its wrapper. Positions follow
 from the core by the rules below, so that a core derived again keeps the
 order along the data flow.
 
-* The edge rows are flush with the west and east edges of the core and
-  share the rest of its width in three equal gaps. The north row stands on
+* The edge rows start at the west edge of the core and end within one
+  site of its east edge, and share the rest of its width in three gaps. The north row stands on
   the highest row boundary that it fits under.
 * The vertical channel of the spectrum cluster is 120 um wide and starts a
   fifth of the way into ``u_win_ram``, which feeds the coefficient bus down
   through it. The width comes from the global route (section 8.9). The
   upper pair faces down and the lower pair faces up, across the lane
   region, and the cluster is centred in the middle band with 360 um
-  between the pin edges. The lane array, the crossbar and the bank
-  request and read registers are placed in the lane region, within reach
-  of all four banks' pins.
+  between the pin edges. The bank request and read registers stand
+  in the lane region beside the banks' pins, and the placer puts the
+  crossbar and part of the lane array there as well (section 8.9).
 * The frame buffers stand 40 um clear of the east edge and face each other
-  across 160 um. ``u_fbuf_ram1`` stands 160 um above the south row. The
+  across 161.65 um, 160 um rounded up to whole rows. ``u_fbuf_ram1``
+  stands 160 um above the south row. The
   routes from their read registers to the stream output pass round the
   east end of ``u_fbuf_ram0``, and they overflowed the core margin while
   the buffers were flush with the edge.
 * ``u_qspec_ram`` stands back to back with ``u_fbuf_ram0``, 40 um above it,
   centred under ``u_ctx_ram`` and facing it.
 
-Positions are rounded to whole sites in x and to row boundaries in y. The
+Positions are rounded to row boundaries in y. In x the gaps are whole sites,
+and a macro's x is the sum of the widths and gaps to its west, so
+``u_win_ram`` and ``u_freq_ram`` stand 0.16 um off the site grid, which
+costs nothing because rows are cut 1 um clear of every macro. The
 following table gives them for the current core, from the lower left corner
 of the core to the lower left corner of the macro.
 
@@ -96,8 +100,10 @@ u_fbuf_ram1      702.83 x 136.97  MX           2,044.80    351.54      north
 u_qspec_ram      416.64 x 118.78  MX           2,186.88    827.82      north
 ===============  ===============  ===========  ==========  ==========  =========
 
-Each edge row is 2,222.40 um of macro, which leaves three gaps of 188.16 um
-in the 2,787.84 um core. The middle band is 1,666.98 - 191.34 =
+Each edge row is 2,222.40 um of macro, which leaves gaps of 188.16,
+188.16 and 188.80 um in the 2,787.84 um core, the last one taking what
+the rounding leaves, and ``u_ctx_ram`` and ``u_bits_ram`` end 0.32 um short
+of the east edge. The middle band is 1,666.98 - 191.34 =
 1,475.64 um tall, and the keep-outs on the pin sides of both rows leave
 1,395.64 um of it for cells. The cluster spans 589.92 um to 1,903.52 um,
 and its lane region of 361.28 um holds 80 um of keep-outs and 281.28 um
@@ -135,11 +141,13 @@ are listed in the following table, south to north on each edge.
 =====  ===================================================================  ===========================
 Edge   Pins, south to north                                                 Place
 =====  ===================================================================  ===========================
-West   scan_en, test_mode, scan_in[0] to scan_in[6]                         middle of the lower half of
-                                                                            the band between the PCM
-                                                                            memories' keep-outs
-West   core_rst_n, clk_core, s_axis_tvalid, s_axis_tready, s_axis_tuser,    from the middle of that
-       s_axis_tlast, s_axis_tdata[0] to s_axis_tdata[31]                    band northwards
+West   scan_en, test_mode, scan_in[0] to scan_in[6]                         middle of the band between
+                                                                            the south PCM memory's
+                                                                            keep-out and 20 um below
+                                                                            the stream input
+West   core_rst_n, clk_core, s_axis_tvalid, s_axis_tready, s_axis_tuser,    from the middle of the band
+       s_axis_tlast, s_axis_tdata[0] to s_axis_tdata[31]                    between the PCM memories'
+                                                                            keep-outs northwards
 East   scan_in[7], scan_out[0] to scan_out[7]                               middle of the channel
                                                                             between the frame buffers
 East   link_rst_n, clk_link, m_axis_tready, m_axis_tvalid, m_axis_tuser,    from 30 um above
@@ -207,11 +215,31 @@ extracted routes after detailed routing.
 =====================  ==========  ===================================================
 Margin                 Value, ns   Reason
 =====================  ==========  ===================================================
-Setup                  0.35        8.680 ns at 115.2 MHz less 8.333 ns at 120 MHz
+Setup                  0.26        what the routed base loses after the repair, as
+                                   derived below
 Hold, after the tree   0.10        hold into the SRAMs, on global-route estimates
 Hold, after routing    0.10        0.05 ns at sign-off, kept for the reroutes of an
                                    ECO round, and the 0.043 ns of section 8.11
 =====================  ==========  ===================================================
+
+The setup margin is the sum of three figures that the base measured at
+8.680 ns, each on its worst path at the slow corner, and listed in the
+following table. The routes come out faster than the estimates that the
+repair works on (+0.25 ns on the worst path of run 39), but that gain is
+not counted, because it is not the same on every path.
+
+===============================================  ==========  ========================
+Loss after the repair                            Value, ns   Measured in
+===============================================  ==========  ========================
+Sign-off against the flow's extraction           0.095       run 39: +0.368 ns in the
+(section 8.11)                                               flow, +0.273 ns signed off
+Metal fill, which the repair does not see        0.124       runs 39 and 40: +0.368
+                                                             to +0.244 ns
+Rerouting of an ECO round, on the ends that it   0.038       run 43: 10 cells resized,
+did not aim at                                               21 nets rerouted, worst
+                                                             loss over 824 ends
+Sum, rounded up                                  0.26
+===============================================  ==========  ========================
 
 The trees of the routed base, timed on the corner parasitics (section
 8.11), are given in the following table. Latency is that of the late rising
