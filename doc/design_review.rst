@@ -17,8 +17,14 @@ requirements added R15 to R19. The floorplan change of the closure (R09 in
 ``runs/``) was read against the requirements alone, and the reader worked
 the area, the units on both sides of the longer channel, the routes to the
 east pins, the link clock, the grid over the moved buffers and the ECO
-through it. Only R20 could be shown. The plan and the specification were
-changed as the table states. Each row names the testbench run (``+test=NAME``), the
+through it. Only R20 could be shown. The pins by interface and the lane
+region between the spectrum banks (``runs/r13_pins_floorplan.rst``) were
+read in the same way against the requirements, the changed floorplan
+section and its scripts, a picture of the placed units and the overflow
+of the first global route. The reader worked the bands and pin pitches,
+the lane region's area, the port budgets at both periods, the clock entry
+points, the passages between the macros and the ECO, and showed R21 to
+R26. The plan and the specification were changed as the table states. Each row names the testbench run (``+test=NAME``), the
 check or the flow run that covers it.
 
 The findings are listed in the following table.
@@ -95,4 +101,34 @@ R20    The changed floorplan (frame buffers 40 um  minor     The specification's
        as flush with the edge in the script's                rebuilt after the correction gives the signed-  rebuild compared with run 19's
        comments, and a comment called the hard               off layout byte for byte (DEF, database,        layout
        pin-side keep-out room for registers.                 netlist, SPEF, and GDS apart from its dates).
+R21    The specification placed the lane array,    serious   A fence of the lane array and its input cones   ``make place`` with
+       crossbar and bank registers in the lane               failed global routing (10,728 tracks over, run  ``flow/bank_wires.tcl``: lane
+       region, but no script holds them there,               37). The specification now says that the bank   registers in the region, wire
+       and 21 % of the lane array's cells stood              registers stand in the region and the placer    of the crossbar and read
+       in it, 46 % west of the cluster.                      draws part of the lane array there, and the     paths; unit picture
+                                                             share is measured (327 of 1,272 registers, run
+                                                             39).
+R22    No cell carries the crossbar's name, so a   moderate  Flat synthesis keeps only register names and    ``flow/bank_wires.tcl``, which
+       check or region that finds it by name                 the crossbar has none. It is measured as the    fails when no bank register is
+       matches nothing, and the unit picture's               input cones of the banks' request registers,    found; the legend
+       legend showed a colour that no cell had.              and the picture's legend drops it.
+R23    The first global route overflowed in the    serious   The overflow moves between the ends of the      first global route of every
+       141 um gap between ``u_spec_ram3`` and                lower pair from run to run (runs 34 to 36).     run, ``runs/runs.rst``;
+       ``u_fbuf_ram0``, which the plan did not               With clock nets off Metal2 the gap is clear     ``signoff/pending``
+       size (run 34).                                        (runs 38 to 44), and 19 tracks remain at the
+                                                             lower pair's west end. The overflow target
+                                                             stays open.
+R24    The core is derived from the netlist at     moderate  The netlist is frozen and its synthesis is      ``die_area_um2`` goal; the
+       every run, and a few more cells at                    byte-identical, so the derivation gives the     frozen check of the ECO
+       placement would widen it by a site and                same core. The ECO starts from the routed base  database's outline and pins
+       move every east pin.                                  and keeps its outline and pins.
+R25    The power grid could not be reviewed,       moderate  None needed: the grid is unchanged by this      sign-off's grid and IR checks
+       since its section was not in the material             change and stands in section 8.5 of the
+       read.                                                 specification.
+R26    Stated figures disagreed with the scripts:  minor     The specification now gives the gaps of         floorplan check in CI
+       the edge-row gaps (188.80 um last), two               188.16, 188.16 and 188.80 um, the two macros
+       macros off the site grid, the east row                0.16 um off the site grid, the 0.32 um at the
+       0.32 um short of the edge, the buffers                east edge, 161.65 um between the buffers and
+       161.65 um apart and the west scan group's             the scan group's place as the script sets it.
+       centre.
 =====  ==========================================  ========  ==============================================  ==============================

@@ -109,30 +109,37 @@ foreach {part nets} [list request $request_nets read $read_nets] {
   puts $table [format "%-10s %6d %12.0f %10.1f" $part $count $total [expr {$total / max($count, 1)}]]
 }
 
-# Where the lane array stands against the bank cluster
-set lane_x 0.0
-set lane_y 0.0
-set lane_count 0
-foreach inst [$block getInsts] {
-  if {[string match {u_lane_array.*} [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    set lane_x [expr {$lane_x + $x}]
-    set lane_y [expr {$lane_y + $y}]
-    incr lane_count
-  }
-}
-set bank_x 0.0
-set bank_y 0.0
+# Where the lane array stands against the bank cluster and its lane region,
+# the room between the two pairs' pin edges
+set region {}
 foreach bank {0 1 2 3} {
   set inst [$block findInst "u_spec_ram${bank}.g_256x48.u_macro"]
   if {$inst eq "NULL"} {
     utl::error FLW 22 "bank_wires: no macro for u_spec_ram$bank"
   }
   set box [$inst getBBox]
-  set bank_x [expr {$bank_x + ([$box xMin] + [$box xMax]) / 8.0}]
-  set bank_y [expr {$bank_y + ([$box yMin] + [$box yMax]) / 8.0}]
+  dict set region $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-puts $table [format "lane array registers %d, mean at %.0f %.0f um, bank cluster centre %.0f %.0f um" \
-  $lane_count [expr {$lane_x / $lane_count / $dbu}] [expr {$lane_y / $lane_count / $dbu}] \
-  [expr {$bank_x / $dbu}] [expr {$bank_y / $dbu}]]
+set left [tcl::mathfunc::min {*}[lmap {bank box} $region {lindex $box 0}]]
+set right [tcl::mathfunc::max {*}[lmap {bank box} $region {lindex $box 2}]]
+set bottom [tcl::mathfunc::min {*}[lmap {bank box} $region {lindex $box 3}]]
+set top [tcl::mathfunc::max {*}[lmap {bank box} $region {lindex $box 1}]]
+set lane_x 0.0
+set lane_y 0.0
+set lane_count 0
+set inside 0
+foreach inst [$block getInsts] {
+  if {[string match {u_lane_array.*} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set lane_x [expr {$lane_x + $x}]
+    set lane_y [expr {$lane_y + $y}]
+    incr lane_count
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      incr inside
+    }
+  }
+}
+puts $table [format "lane array registers %d, %d in the lane region, mean at %.0f %.0f um, lane region centre %.0f %.0f um" \
+  $lane_count $inside [expr {$lane_x / $lane_count / $dbu}] [expr {$lane_y / $lane_count / $dbu}] \
+  [expr {($left + $right) / 2.0 / $dbu}] [expr {($bottom + $top) / 2.0 / $dbu}]]
 close $table

@@ -15,7 +15,9 @@ from collections import Counter, defaultdict
 # Colours
 # ============================================================================
 
-# legend name, instance pattern, colour
+# legend name, instance pattern, colour. The bank crossbar has no register
+# of its own, so its cells take the colour of the registers that they join,
+# the banks' request registers among them.
 UNITS = [
     ("u_stream_in",            r"u_stream_in",                 (230,  25,  75)),
     ("u_frame_ctrl",           r"u_frame_ctrl",                (245, 130,  48)),
@@ -30,7 +32,6 @@ UNITS = [
     ("u_bit_packer",           r"u_bit_packer",                (128, 128,   0)),
     ("u_frame_handoff",        r"u_frame_handoff",             (  0, 128, 128)),
     ("u_stream_out",           r"u_stream_out",                (128,   0,   0)),
-    ("u_bank_xbar",            r"u_bank_xbar",                 (  0,   0, 128)),
     ("u_*_ram*",               r"u_\w+_ram\d*",                (255, 160, 190)),
     ("u_cg_*, u_*_reset_sync", r"u_cg_\w+|u_\w+_reset_sync",   (190, 160, 255)),
 ]
