@@ -118,18 +118,15 @@ test:
 # Timing ECO
 # ============================================================================
 
-# Signed off at 8.333 ns with nothing failing (runs/r10_eco_round0.rst), the
-# base database needs no ECO round, so the ECO database is the base's.
+# The rounds in eco/ run in order on the routed base and give the eco
+# variant of the flow (tools/pnr.mk).
 ECO_DIR      ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/eco
 ECO_BASE_DEF ?= $(PLACED_DIR)/6_final.def
 ECO_PLANTS   ?= $(BUILD)/checks
 
 .PHONY: eco eco-budget frozen-layout
 eco: gds
-	mkdir -p $(ECO_DIR)
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds; do \
-	  cp $(PLACED_DIR)/$$file $(ECO_DIR)/$$file || exit 1; \
-	done
+	$(MAKE) eco-rounds
 
 # at most 4 % of the base's standard cells changed, and a planted 5 % fails
 eco-budget:
@@ -192,10 +189,10 @@ drc-latchup:
 # and the project's own checks; every step runs, and the last line counts
 # them. The figures of both runs go to runs/signoff.csv.
 FINAL_NETLIST ?= $(PLACED_DIR)/6_final.v
-SIGNOFF_STEPS := tables signoff-run eco-signoff-run fourstate final-scan-shift macro-registers \
+SIGNOFF_STEPS := tables signoff-run eco-signoff-run eco-eq fourstate final-scan-shift macro-registers \
                  final-targets eco-budget frozen-layout
 
-.PHONY: signoff-signoff-run signoff-eco-signoff-run signoff-tables signoff-fourstate \
+.PHONY: signoff-signoff-run signoff-eco-signoff-run signoff-eco-eq signoff-tables signoff-fourstate \
         signoff-final-scan-shift signoff-macro-registers signoff-final-targets \
         signoff-eco-budget signoff-frozen-layout
 signoff-tables: test-tables
@@ -203,6 +200,7 @@ signoff-fourstate: test-fourstate
 signoff-macro-registers: test-macro-registers
 signoff-eco-budget: eco-budget
 signoff-frozen-layout: frozen-layout
+signoff-eco-eq: eco-eq
 
 signoff-signoff-run: $(SYNTH_NETLIST)
 	$(MAKE) gds clock-report corner-timing placed-timing picture unit-picture

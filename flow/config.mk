@@ -134,3 +134,15 @@ export METAL_FILL_CLOCK_SPACE = 2.0
 # Decap cells break rule M1.b of the kit's deck, so rows are filled with
 # plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ============================================================================
+# Timing ECO
+# ============================================================================
+
+# The rounds repair setup at 8.333 ns on the corner parasitics of the round
+# before, scaled as sign-off scales them, with the fill taken out. The
+# setup margin covers sign-off's extraction and the fill that is drawn
+# again at the end, and the hold margin is the 0.05 ns that the routed
+# repair leaves at sign-off's fast corner.
+export ECO_SETUP_MARGIN = 0.26
+export ECO_HOLD_MARGIN  = 0.05
