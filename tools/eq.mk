@@ -57,3 +57,13 @@ eq-run: $(SYNTH_NETLIST) $(NETLIST)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -E 'Verdict|differ' run.log | tail -5; \
 	    if [ $$status -ne 0 ]; then tail -20 run.log; echo "eq: eqcheck exit $$status"; exit 1; fi
+
+# Each timing ECO round's netlist against the frozen RTL
+ECO_ROUND_NETLISTS = $(patsubst $(PNR_ROOT)/eco/%.tcl,$(ECO_RESULTS)/%.v,$(ECO_ROUNDS))
+
+.PHONY: eco-eq
+eco-eq:
+	@test -n "$(ECO_ROUND_NETLISTS)" || { echo "eco-eq: no ECO round"; exit 1; }
+	for netlist in $(ECO_ROUND_NETLISTS); do \
+	  $(MAKE) --no-print-directory eq-run NETLIST=$$netlist EQ_DIR=$(BUILD)/eq-$$(basename $$netlist .v) || exit 1; \
+	done

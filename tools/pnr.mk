@@ -206,3 +206,44 @@ placed-timing:
 	done
 	mv $(PNR_PLACED_TABLE).part $(PNR_PLACED_TABLE)
 	cat $(PNR_PLACED_TABLE)
+
+# ============================================================================
+# Timing ECO rounds
+# ============================================================================
+
+# Each round reads the database of the round before, the routed base's for
+# the first, and writes its own. The last round becomes the eco variant's
+# fill stage, from which the flow writes the final database, DEF, netlist,
+# parasitics and GDS.
+ECO_ROUNDS     ?= $(sort $(wildcard $(PNR_ROOT)/eco/round*.tcl))
+ECO_PERIOD     ?= 8.333
+ECO_RESULTS     = $(PNR_WORK)/results/ihp-sg13g2/lc3e/eco
+ECO_OBJECTS     = $(PNR_WORK)/objects/ihp-sg13g2/lc3e/eco
+PNR_ECO_ORFS    = $(PNR_ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco-rounds
+eco-rounds: corner-spefs
+	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS) $(PNR_WORK)/logs/ihp-sg13g2/lc3e/eco $(PNR_WORK)/reports/ihp-sg13g2/lc3e/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
+	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/round0.odb
+	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/round0.sdc
+	for corner in slow fast; do cp $(PNR_RESULTS)/6_final_$$corner.spef $(ECO_RESULTS)/round0_$$corner.spef; done
+	@previous=round0; \
+	for script in $(ECO_ROUNDS); do \
+	  round=$$(basename $$script .tcl); \
+	  echo "eco: $$round from $$previous"; \
+	  $(PNR_ECO_ORFS) run RUN_SCRIPT=$$script RUN_LOG_NAME_STEM=$$round \
+	    ECO_START=$$previous.odb ECO_START_SDC=$$previous.sdc ECO_SPEF=$(ECO_RESULTS)/$$previous \
+	    ECO_RESULT=$$round ECO_PERIOD=$(ECO_PERIOD) ECO_STEPS=$(PNR_ROOT)/eco/steps.tcl \
+	    ECO_CORNER_SPEF=$(PNR_ROOT)/flow/corner_spef.py \
+	    > $(ECO_OBJECTS)/$$round.out 2>&1 || { tail -20 $(ECO_OBJECTS)/$$round.out; exit 1; }; \
+	  grep '^eco:' $(ECO_OBJECTS)/$$round.out; \
+	  previous=$$round; \
+	done; \
+	cp $(ECO_RESULTS)/$$previous.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	cp $(ECO_RESULTS)/$$previous.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(ECO_RESULTS)/$$previous.sdc $(ECO_RESULTS)/6_final.sdc
+	$(PNR_ECO_ORFS) do-6_report
+	$(PNR_ECO_ORFS) do-gds
+	python3 $(PNR_ROOT)/flow/gds_pins.py $(ECO_RESULTS)/6_final.gds \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
