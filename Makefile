@@ -147,13 +147,11 @@ frozen-layout:
 	  --eco $(ECO_PLANTS)/eco_moved_macro.def > /dev/null; test $$? -eq 1
 
 # The kit's deck with its extra rules, once on a database, outside sign-off
-# (the variant by DRC_VARIANT, base or eco). Three parts run side by side:
-# the deck's rule tables with density (the kit's runner, extra rules off),
-# the extra-rule deck without its latch-up rules, and the whole extra-rule
-# deck. The latch-up rule LU.a ran for hours alone on this die (R11), so the
-# second part gives every other extra rule's markers even if the third one
-# is stopped. Each part's exit status is in its folder; any part that fails
-# or is missing fails the target.
+# (the variant by DRC_VARIANT, base or eco). Two parts run side by side:
+# the deck's rule tables with density (the kit's runner, extra rules off)
+# and the extra-rule deck without its latch-up rules, which run alone in
+# drc-latchup. Each part's exit status is in its folder, and the markers of
+# both are counted by rule; a part that fails or is missing fails the target.
 DRC_VARIANT ?= base
 DRC_DIR     ?= $(BUILD)/drc_extra/$(DRC_VARIANT)
 DRC_GDS     ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/$(DRC_VARIANT)/6_final.gds
@@ -189,6 +187,7 @@ drc-latchup:
 # and the project's own checks; every step runs, and the last line counts
 # them. The figures of both runs go to runs/signoff.csv.
 FINAL_NETLIST ?= $(PLACED_DIR)/6_final.v
+SIGNOFF_JOBS  ?= 8
 SIGNOFF_STEPS := tables signoff-run eco-signoff-run eco-eq fourstate final-scan-shift macro-registers \
                  final-targets eco-budget frozen-layout
 
@@ -204,11 +203,11 @@ signoff-eco-eq: eco-eq
 
 signoff-signoff-run: $(SYNTH_NETLIST)
 	$(MAKE) gds clock-report corner-timing placed-timing picture unit-picture
-	signoff run $(SIGNOFF) --record
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --record
 
 signoff-eco-signoff-run:
 	$(MAKE) eco
-	signoff run $(SIGNOFF) -D variant=eco --record
+	signoff run $(SIGNOFF) -D variant=eco -j $(SIGNOFF_JOBS) --record
 
 signoff-final-scan-shift:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)

@@ -29,6 +29,6 @@ figure = "period_ns"                 # 120 MHz, 2,500 x 48 kHz
 max = 8.333
 
 [[goal]]
-figure = "eco_changes"               # 4 % of the base's 105,216 counted standard cells
+figure = "eco_changes"               # 4 % of the base's 103,814 counted standard cells
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 4208
+max = 4152
