@@ -169,7 +169,7 @@ drc-extra:
 
 # The deck's latch-up rules alone, which the whole deck reaches only last
 LU_DIR      ?= $(BUILD)/drc_latchup/$(DRC_VARIANT)
-LU_THREADS  ?= 8
+LU_THREADS  ?= 4
 
 .PHONY: drc-latchup
 drc-latchup:
