@@ -21,62 +21,46 @@ The die measures 2,828.16 x 1,905.12 um. The core measures 2,787.84 x
 corner. Positions in this document are given from that corner.
 
 Two databases are delivered. The base is timed with ``clk_core`` at
-115.2 MHz (8.680 ns) and the ECO database at 120 MHz (8.333 ns). The ECO
-database started from the base, and its first round at 8.333 ns found no
-failing path, so no ECO round changed it. Both hold the same layout and
-differ only in the period that their timing views carry.
+115.2 MHz (8.680 ns) for the first stepping, and the ECO database at
+120 MHz (8.333 ns) for the second. The ECO database is the base after one
+timing ECO round, which resized one standard cell and rerouted its nets.
+Both have the same outline, pins, macros, power grid and clock tree, and
+their netlists are equivalent to the same RTL.
 
 2 Pins
 ======
 
 Every signal pin is a Metal3 rectangle of 0.72 x 0.20 um on the west or
-the east edge, with its centre 0.36 um inside the die. No signal pin is
-placed on the north or the south edge. Every pin centre lies on a multiple
-of 1.68 um from the south edge. The bits of a bus are not in index order,
-so the DEF or the abstract LEF must be read for each bit.
+the east edge, with its centre 0.36 um inside the die and on the Metal3
+track grid of 0.42 um. No signal pin is placed on the north or the south
+edge. The pins form one group for each interface, 1.68 um apart, with
+each bus in index order from south to north and the interface's clock and
+reset at the south end of its group. A bit's y is therefore the y of the
+bus's bit 0 plus 1.68 um times its index.
 
-The west edge holds 47 pins, listed in the following table from south to
-north with the y of their centres.
+The groups are listed in the following table from south to north on each
+edge, with the y of the first pin's centre.
 
-==================  =====  ======  ===========================
-Pins                Dir    Layer   y, um
-==================  =====  ======  ===========================
-scan_in[0]          in     Metal3  265.44
-scan_in[1]          in     Metal3  567.84
-scan_in[2]          in     Metal3  976.08
-core_rst_n          in     Metal3  979.44
-scan_en             in     Metal3  1,011.36
-clk_core            in     Metal3  1,083.60
-test_mode           in     Metal3  1,105.44
-scan_in[3]          in     Metal3  1,204.56
-s_axis_tready       out    Metal3  1,209.60
-s_axis_tvalid       in     Metal3  1,218.00
-scan_in[4]          in     Metal3  1,360.80
-s_axis_tuser        in     Metal3  1,377.60
-s_axis_tdata[31:0]  in     Metal3  1,386.00 to 1,498.56
-s_axis_tlast        in     Metal3  1,402.80, among tdata
-scan_in[5]          in     Metal3  1,412.88, among tdata
-scan_in[6]          in     Metal3  1,639.68
-==================  =====  ======  ===========================
+=====  ================================================  =====  ===========
+Edge   Pins, south to north                              Dir    y, um
+=====  ================================================  =====  ===========
+West   scan_en, test_mode                                in     590.52
+West   scan_in[0] to scan_in[6]                          in     593.88
+West   core_rst_n, clk_core, s_axis_tvalid               in     950.04
+West   s_axis_tready                                     out    955.08
+West   s_axis_tuser, s_axis_tlast                        in     956.76
+West   s_axis_tdata[0] to s_axis_tdata[31]               in     960.12
+East   scan_in[7]                                        in     585.48
+East   scan_out[0] to scan_out[7]                        out    587.16
+East   link_rst_n, clk_link, m_axis_tready               in     840.00
+East   m_axis_tvalid, m_axis_tuser, m_axis_tlast         out    845.04
+East   m_axis_tkeep[0] to m_axis_tkeep[3]                out    850.08
+East   m_axis_tdata[0] to m_axis_tdata[31]               out    856.80
+=====  ================================================  =====  ===========
 
-The east edge holds 51 pins, listed in the following table in the same way.
-
-==================  =====  ======  ===========================
-Pins                Dir    Layer   y, um
-==================  =====  ======  ===========================
-scan_out[0]         out    Metal3  522.48
-scan_out[1]         out    Metal3  527.52
-scan_in[7]          in     Metal3  619.92
-clk_link            in     Metal3  650.16
-link_rst_n          in     Metal3  651.84
-scan_out[7:2]       out    Metal3  653.52 to 661.92, in order
-m_axis_tdata[31:0]  out    Metal3  967.68 to 1,051.68
-m_axis_tkeep[3:0]   out    Metal3  1,021.44 to 1,029.84
-m_axis_tvalid       out    Metal3  1,041.60
-m_axis_tready       in     Metal3  1,043.28
-m_axis_tlast        out    Metal3  1,050.00
-m_axis_tuser        out    Metal3  1,053.36
-==================  =====  ======  ===========================
+The last pins are ``s_axis_tdata[31]`` at 1,012.20 um on the west edge and
+``m_axis_tdata[31]`` at 908.88 um on the east edge. The base and the ECO
+database have the same pins.
 
 The supply pins are vertical TopMetal1 shapes, listed in the following
 table with x of their centres.
@@ -156,12 +140,12 @@ keeps the same clock tree.
 =========  =========  ==========  ==========  ==========  ==========
 Corner     Clock      Least, ns   Mean, ns    Most, ns    Skew, ns
 =========  =========  ==========  ==========  ==========  ==========
-slow       clk_core   2.168       2.253       2.359       0.192
-typical    clk_core   1.344       1.397       1.456       0.112
-fast       clk_core   0.872       0.911       0.954       0.082
-slow       clk_link   0.880       0.888       0.908       0.028
-typical    clk_link   0.543       0.550       0.561       0.017
-fast       clk_link   0.353       0.359       0.363       0.010
+slow       clk_core   1.703       1.782       1.894       0.191
+typical    clk_core   1.066       1.121       1.185       0.119
+fast       clk_core   0.702       0.749       0.792       0.090
+slow       clk_link   0.568       0.587       0.594       0.026
+typical    clk_link   0.358       0.367       0.371       0.013
+fast       clk_link   0.234       0.242       0.248       0.013
 =========  =========  ==========  ==========  ==========  ==========
 
 5 Scan
@@ -243,9 +227,9 @@ lc3e_func.sdc, lc3e_shift.sdc               constraints of each mode, at the slo
 
 Each Liberty model is written in a session of its own, with the cell
 libraries and parasitics of one corner and the period of its database, so
-the fast model carries no slow delays. In the base views of run 19 the
+the fast model carries no slow delays. In the base views of run 48 the
 clock-to-output delay of ``m_axis_tvalid`` at the smallest table entry is
-1.23 ns slow, 0.76 ns typical and 0.50 ns fast. The
+1.27 ns slow, 0.77 ns typical and 0.49 ns fast. The
 models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` are held
 there by case analysis, so they carry no timing arcs. Path exceptions
 given with ``-through`` or ``-to`` are left out of the models, so a model
@@ -253,21 +237,44 @@ may be tighter than the block. Every path through an SRAM macro rests on
 the SRAMs' Liberty views, which are the kit's abstract models, so its
 figures are estimates. ``make views-check`` reads each model back with the
 abstract and times it in a small top. It found the 98 signal pins in both
-files and timed 94 paths at every corner of both databases.
+files and timed 94 paths at every corner of both databases (run 48).
 
-9 Known misses
-==============
+9 Metal fill
+============
+
+The block carries its own metal fill on Metal1 to TopMetal1, drawn by the
+flow after routing with the rules of ``flow/fill.json``. The fill keeps
+2 um from every clock wire on its layer and stays off the clock wires'
+footprint on the layers above and below. TopMetal2 is left empty for the
+chip's routes over the block. The block's global densities, from the kit's
+density deck on the base's GDS (run 49), are listed in the following
+table. Every window of 800 um on Metal1 to Metal5 meets its limit.
+
+==========  ===========  ===============  ==========================================
+Layer       Density      Kit's limits     Chip's fill
+==========  ===========  ===============  ==========================================
+Activ       28.35 %      35 to 55 %       must bring the chip's global density to
+                                          35 % (AFil.g); the block draws none
+GatPoly     16.45 %      15 % at least    none needed
+Metal1      44.01 %      35 to 60 %       none needed
+Metal2      37.21 %      35 to 60 %       none needed
+Metal3      36.54 %      35 to 60 %       none needed
+Metal4      38.64 %      35 to 60 %       none needed
+Metal5      45.23 %      35 to 60 %       none needed
+TopMetal1   29.28 %      25 to 70 %       none needed
+TopMetal2   0 %          25 to 70 %       must bring the chip's global density to
+                                          25 % (TM2.c), outside the block or over
+                                          it clear of the block's clock routes
+==========  ===========  ===============  ==========================================
+
+The chip's own fill must keep off the block, apart from TopMetal2 and
+Activ, and Activ fill inside the block needs the cells' diffusion and
+well keep-outs, which the flow does not draw.
+
+10 Known misses
+===============
 
 The delivered layout has the following open items:
 
-* The closed base's first global route keeps 5 tracks over capacity.
+* The first global route of the base keeps 19 tracks over capacity.
   Detailed routing is clean.
-* The kit's extra DRC rules (``make drc-extra``) give 9,216 off-grid
-  Metal1 pin markers and 4 Metal2 endcap markers (M2.c1), all inside the
-  kit's SRAM macros. Their latch-up rules did not finish on this die.
-* The block draws no metal fill, so the kit's density rules flag 110
-  windows of 800 um on Metal1 to Metal5 and the global densities of
-  Metal1 to TopMetal2 and Activ (118 markers). A block fill that met them on
-  Metal1 to TopMetal1 raised the ``clk_core`` skew to 0.222 ns and was not
-  kept. The chip's fill must cover the block and keep clear of its clock
-  nets.

@@ -362,15 +362,32 @@ The rounds together may change at most 4 % of the base's counted standard
 cells. A counted cell is every instance of a standard cell with at least
 one signal pin, so fill cells and the macros do not count, while tie cells
 and antenna diodes do. A cell counts once if any round adds, removes,
-resizes or moves it. The closed base holds 105,216 counted cells, which
-allows 4,208 changes (``checks/eco_budget.py``). The macros, the supply
-wiring, the pins and the die are compared with the base by
+resizes or moves it. The base holds 103,814 counted cells, which allows
+4,152 changes (``checks/eco_budget.py``). The macros, the supply wiring,
+the pins and the die are compared with the base by
 ``checks/frozen_layout.py``, and the rest by sign-off's frozen check.
 
-The base signed off at 8.333 ns with nothing failing (round 0,
-``runs/r10_eco_round0.rst``), because the base was repaired with a setup
-margin of 0.35 ns, the difference of the two periods. No round was
-therefore made, and the ECO database is the base database, signed off in
-its own configuration (``signoff/lc3e_eco.toml``). ``make eco`` writes
-the base's final files into the ECO variant of the flow, where a round's
-results would stand.
+Each round is a script in ``eco/`` that reads the routed database of the
+round before, the base's for the first, with the parasitics of its own
+extraction scaled per corner as sign-off scales them. It takes out the
+metal fill and the filler cells, repairs setup at 8.333 ns on the ends
+whose slack is under the margin, by sizing and buffering without pin
+swaps, and hold where it fails, legalizes the new and resized cells with
+every other cell locked, routes the nets on them again, repairs antennas,
+and lays the fillers and the fill again. It writes its database,
+constraints, netlist, parasitics and the list of its changes. ``make eco``
+builds the base and runs the rounds in order, and the last round becomes
+the ECO variant of the flow, which writes the final database, DEF,
+netlist, parasitics and GDS.
+
+The round's setup margin is the base's of section 8.6, 0.26 ns, because
+the 120 MHz database faces the same losses after the repair: sign-off's
+extraction, the fill drawn again over the changed nets, and the rerouting
+of later rounds. Its hold margin is 0.05 ns on the scaled parasitics,
+which is the margin that the routed repair of the base leaves at sign-off.
+
+The base signed off at 8.333 ns in every mode and at every corner with
+nothing failing (round 0, ``runs/r16_eco_rounds.rst``), and one end stood
+under the margin. Round 1 resized one cell on that end. Its netlist is
+equivalent to the RTL, and the ECO database is signed off in its own
+configuration (``signoff/lc3e_eco.toml``).

@@ -80,9 +80,37 @@ operation of KLayout's deep mode, which does not say which rule. Whether
 the time went to the layer derivations or to LU.a, which grows every
 n-well tie by 20 um inside the n-well in steps of 0.1 um, was not found.
 
-4 Not run
+4 Latch-up rules in tiled mode
+==============================
+
+Run 50 ran the latch-up rules alone again on the GDS of run 31, which is
+the layout of run 28 rebuilt byte for byte, in KLayout's tiled mode
+(0bd5551). The run-time deck gains a tiled branch in its run-mode switch,
+with tiles of 500 um (6 x 4 on the die) and a border of 25 um, wider than
+the longest reach of a latch-up rule, the 20 um growth of the n-well ties
+in LU.a; the next longest is 6.09 um, in LU.c to LU.d1. It keeps only the
+100 of the deck's 573 layer derivations that the latch-up block reads,
+because tiled mode holds every derived layer flat in memory. The run
+stops if tiling did not take effect. It finished::
+
+    drc-latchup: 100 of 573 layer definitions feed the latch-up block
+    Rule LU.a: 0 error(s)
+    Rule LU.c: 0 error(s)
+    Rule LU.c1: 0 error(s)
+    Rule LU.d: 0 error(s)
+    Rule LU.d1: 0 error(s)
+    drc-latchup: exit 0 after 6928 s, 6928.27 s 8278304 kB
+
+It used about 3.2 cores on average and 8.3 GB. The repeated growth steps
+took 77 % of the CPU time: the 200 steps of LU.a (5,890 s), and twice the
+same 29 steps of 0.21 um, for the derived contact layer (5,007 s) and in
+LU.d1 (4,809 s). About 25,700 n-well ties grow into 4,459 n-well regions
+in LU.a, so its zero is not for want of input. A flat run on one thread
+and the tiled runs gave the same markers on a 500 x 350 um clip of the
+die. No flat run on the whole die was compared. The tiled run on the
+layout of the new base is run 53 (R17).
+
+5 Not run
 =========
 
-The latch-up rules have not completed on any layout of this block (runs
-21, 23 and 30), and the extra rules were not run on the ECO database,
-which is the same layout. Both stand open in ``signoff/pending``.
+The extra rules were not run again on the layout of runs 28 and 29.

@@ -47,6 +47,29 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 28      247b9eb        sign-off, full    +0.560       0          +0.115       5         0 (3)     1.63        (13)
 29      247b9eb        sign-off, ECO     +0.213 (5)   0          +0.115       n/a       0 (3)     1.63        (13)
 30      247b9eb        DRC, latch-up     n/a          n/a        n/a          n/a       (14)      n/a         R11
+31      655081b        final, GDS        +0.555       0          +0.118       5         0         n/a         R13
+32      b3bf3d3 (15)   global route      n/a          n/a        n/a          402       n/a       n/a         R13
+33      b3bf3d3        global route      n/a          n/a        n/a          58        n/a       n/a         R13
+34      312a78c        final, GDS        +0.783       0          +0.102       45        0         n/a         R13
+35      312a78c (15)   global route      n/a          n/a        n/a          123       n/a       n/a         R13
+36      312a78c (15)   global route      n/a          n/a        n/a          123       n/a       n/a         R13
+37      312a78c (15)   global route      n/a          n/a        n/a          10,728    n/a       n/a         R13
+38      4cae04a        final, GDS        +0.572       0          +0.102       47        0         n/a         R13
+39      4cae04a (16)   sign-off, full    +0.273       0          +0.103       19        0 (3)     1.63        R15
+40      e6d6157 (16)   final, GDS        +0.244       0          +0.109       19        0         n/a         R15
+41      e6d6157 (17)   ECO round         +0.271 (5)   0          +0.102       n/a       0         n/a         (18)
+42      e6d6157 (17)   ECO round         +0.198 (5)   0          +0.109       n/a       0         n/a         (18)
+43      e6d6157 (17)   ECO round         +0.398 (5)   0          +0.109       n/a       0         n/a         R15
+44      8d01bdf        final, GDS        +0.594       0          +0.121       19        0         n/a         R15, R16
+45      (19)           final, GDS        +0.447       0          +0.040       5         0         n/a         R14
+46      (19)           final, GDS        +0.455       0          +0.130       5         0         n/a         R14
+47      (19)           sign-off, layout  n/a          n/a        n/a          n/a       0 (3)     n/a         R14
+48      6b86465        ECO round 1       +0.281 (5)   0          +0.121       n/a       0         n/a         R16
+49      75ddca1        DRC, extra rules  n/a          n/a        n/a          n/a       (20)      n/a         R17
+50      0bd5551        DRC, latch-up     n/a          n/a        n/a          n/a       0 (21)    n/a         R11
+51      75ddca1        sign-off, full    +0.753       0          +0.109       19        0 (3)     1.62        R15
+52      75ddca1        sign-off, ECO     +0.406 (5)   0          +0.109       n/a       0 (3)     1.62        R16
+53      0bd5551        DRC, latch-up     n/a          n/a        n/a          n/a       (22)      n/a         R17
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -91,6 +114,26 @@ Notes to the table:
 
 14. The deck's latch-up rules alone (``make drc-latchup``) on the GDS of
     run 28, stopped after 10,180 s with no rule finished.
+
+15. Settings tried in a working tree on the commit named; not kept.
+16. The working tree of the commit named with a setup margin of 0.12 ns.
+17. The working tree of the commit named: the ECO round on run 39 without
+    fill (41), on run 40 with a margin of 0.12 ns (42) and of 0.40 ns (43).
+18. Trials of the round's script; their figures are in R15 where they
+    decided something.
+19. The metal fill trials on the routed database of run 31, in a working
+    tree of 655081b: the fill drawn before the routed repairs (45) and
+    after them (46), and the sign-off command's routing, DRC and LVS
+    checks on run 46 (47).
+20. The rule tables, density and the extra rules without latch-up, on the
+    GDS of run 44, which is that of run 51 (R17).
+21. On the GDS of run 31, the layout of run 28; five rules, no marker.
+22. On the GDS of run 44, which is that of run 51 (R17).
+
+Runs 31 to 53 were made on the frozen netlist of b105c1c, whose synthesis
+is byte-identical in every run. Runs 51 and 52 are ``make signoff`` from a
+clean checkout of 75ddca1; their base DEF and netlist are byte-identical
+to those of run 44, and their ECO DEF to that of run 48.
 
 Runs 9 to 17 were made on the frozen netlist of b105c1c with the flow of
 the working tree before 76d0933, and 17 and 18 with that commit's flow in
