@@ -194,8 +194,8 @@ Ring           Metal5, TopMetal1    5.0        \-         around the core, 4.5 u
 
 The chip's grid connects to the block through the TopMetal1 straps. The
 specification allows a static drop of 2 % of the supply on each rail for
-the chip. The block's own worst drop at sign-off was 0.060 % of the supply
-(run 19, the base database). The block therefore uses under a
+the chip. The block's own worst drop at sign-off was 0.061 % of the supply
+in the base database and 0.064 % in the ECO database (runs 51 and 52). The block therefore uses under a
 tenth of the 2 % budget and leaves the rest to the chip's grid above it.
 
 7 Routing layers

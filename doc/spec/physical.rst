@@ -241,8 +241,8 @@ did not aim at                                               21 nets rerouted, w
 Sum, rounded up                                  0.26
 ===============================================  ==========  ========================
 
-The trees of the routed base, timed on the corner parasitics (section
-8.11), are given in the following table. Latency is that of the late rising
+The trees of the routed base of release 2.0 (run 51), timed on the corner
+parasitics (section 8.11), are given in the following table. Latency is that of the late rising
 edge at the register clock pins, with the derates of the constraints. Skew
 is the spread of that latency over the registers. The SRAM column gives
 the mean latency at the SRAM clock pins less that at the registers. Each
@@ -252,13 +252,18 @@ SRAM clock pin is a leaf of the register tree, on a leaf buffer of its own.
 Corner    Clock      Registers  Latency,      Latency,      Skew, ns    SRAM    SRAM
                                 least, ns     mean, ns                  pins    offset, ns
 ========  =========  =========  ============  ============  ==========  ======  ==========
-slow      clk_core   12,471     2.168         2.253         0.192       15      -0.004
-slow      clk_link   363        0.880         0.888         0.028       2       0.004
-typical   clk_core   12,471     1.344         1.397         0.112       15      -0.015
-typical   clk_link   363        0.543         0.550         0.017       2       0.000
-fast      clk_core   12,471     0.872         0.911         0.082       15      -0.016
-fast      clk_link   363        0.353         0.359         0.010       2       -0.003
+slow      clk_core   12,471     1.703         1.782         0.191       15      -0.035
+slow      clk_link   363        0.568         0.587         0.026       2       -0.025
+typical   clk_core   12,471     1.066         1.121         0.119       15      -0.031
+typical   clk_link   363        0.358         0.367         0.013       2       -0.013
+fast      clk_core   12,471     0.702         0.749         0.090       15      -0.025
+fast      clk_link   363        0.234         0.242         0.013       2       -0.007
 ========  =========  =========  ============  ============  ==========  ======  ==========
+
+Clock nets are routed on Metal3 to Metal5. On Metal2, which carries the
+pin reserve and most of the lane region's wiring, the routed branches over
+the lane region came out later than estimated, and the slow-corner skew
+was 0.236 ns (``runs/r13_pins_floorplan.rst``).
 
 8.7 Scan
 --------
@@ -395,6 +400,14 @@ and west of ``u_qspec_ram``, and detailed routing is clean. Fencing each
 macro's registers in front of its pins, as R08 had proposed, raised the
 overflow to 43 and 32 tracks and was not kept.
 
+The pins by interface of section 8.4 raised the first global route's
+overflow of that floorplan to 58 tracks, and the lane region of section
+8.2 brought it to 45 (``runs/r13_pins_floorplan.rst``). With the clock
+nets on Metal3 to Metal5, the base of release 2.0 has 19 tracks over
+capacity at its first global route, at both mouths of the channel between
+the lower banks and along the west end of ``u_spec_ram0``, and detailed
+routing is clean.
+
 8.10 Detailed route and final layout
 ------------------------------------
 
@@ -409,27 +422,32 @@ decap cells break rule M1.b of the kit's deck. The block pins are drawn on
 the metal datatype as well as the pin datatype, and the GDS step checks
 this.
 
-The block draws no metal fill. A fill of Metal1 to TopMetal1 that met the
-kit's density rules raised the slow-corner ``clk_core`` skew from 0.192 to
-0.222 ns, because its coupling loads the clock nets after the tree is
-balanced (``runs/r12_metal_fill.rst``). The chip's fill must therefore
-cover the block and keep clear of the block's clock nets, or the block's
-tree must be balanced again with the fill in place.
+After the routed repairs the flow draws metal fill on Metal1 to TopMetal1
+with the rules of ``flow/fill.json``, in shapes of 1 to 5 um, 0.45 um
+from other metal on Metal2, 0.5 um on Metal3 and 0.6 um on the others,
+and 4.9 um on TopMetal1. It keeps 2 um from every clock wire on its
+layer and stays off the clock wires' footprint on the layers above and
+below, because fill over and under the clock wires added more delay than
+fill beside them. TopMetal2 stays empty. Drawn before the repairs, the
+fill shut in the pins of the cells that they move, so it follows them
+(``runs/r14_metal_fill_clock.rst``). Every density rule of the kit on
+Metal1 to TopMetal1 passes (``runs/r17_drc_extra.rst``).
 
-The results of the closed base (run 16), timed by the flow on the corner
-parasitics, are given in the following table.
+The results of the base of release 2.0 (run 51), timed by the flow on the
+corner parasitics, are given in the following table.
 
 =========================================  ==================
 Figure                                     Value
 =========================================  ==================
 Router violations after detailed route     0
 Antenna violations after repair            0
-Standard cells, fill excluded              105,216
-Cell area, fill excluded                   1.633 mm2
-Utilization, cells and macros              58.0 %
-Setup slack, slow corner, 8.680 ns         0.555 ns
-Setup slack, slow corner, 8.333 ns         0.208 ns
-Hold slack, fast corner, both modes        0.118 ns
+Standard cells, fill excluded              103,814
+Antenna diodes among them                  3,904
+Cell area, fill excluded                   1.618 mm2
+Utilization, cells and macros              58 %
+Setup slack, slow corner, 8.680 ns         0.594 ns
+Setup slack, slow corner, 8.333 ns         0.247 ns
+Hold slack, fast corner, both modes        0.121 ns
 =========================================  ==================
 
 The files of the final layout are listed in the following table, under
@@ -468,4 +486,19 @@ The flow's repairs work on its nominal extraction, which reads fast-corner
 hold 0.034 ns better than sign-off's minimum capacitance, and the two
 extractions differ by a further 0.009 ns. These 0.043 ns are part of the
 hold margin of section 8.6.
+
+On the new floorplan the two read the worst setup path differently, as
+the following table shows. The worst path of run 39 drives 137 to 172 fF
+from single-strength cells with slews up to 2 ns, and sign-off's
+extraction gives it about 2 % more capacitance, which costs 0.15 ns of
+arrival. The loss of run 39 is part of the setup margin of section 8.6.
+
+=================================  ===============  ===============
+Slack, slow corner                 Flow             Sign-off
+=================================  ===============  ===============
+run 39, 8.680 ns                   +0.368 ns        +0.273 ns
+run 44, 8.333 ns                   +0.247 ns        +0.406 ns
+run 51, 8.680 ns                   +0.594 ns        +0.753 ns
+=================================  ===============  ===============
+
 
