@@ -52,8 +52,6 @@ scaled as sign-off scales them. One end stood under it::
 
     eco: before slow setup   0.247 ns  hold   0.335 ns
     eco: before fast setup   3.230 ns  hold   0.121 ns
-    [INFO RSZ-0094] Found 1 endpoints with setup violations.
-    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
     eco: 0 cells added, 1 resized, 0 removed, 0 of them moved in legalizing
     eco: 4 nets to route again
     eco: after  slow setup   0.281 ns  hold   0.335 ns
@@ -84,9 +82,10 @@ Netlist against the RTL           \-              equivalent
 ``make signoff`` from a clean checkout of 75ddca1 ran the round again on
 the rebuilt base, with the same log lines and an ECO DEF byte-identical to
 that of run 48, proved the round's netlist equivalent to the RTL, and
-signed off the ECO database at 8.333 ns (run 52)::
+signed off the ECO database at 8.333 ns (run 52). The equivalence check
+ended with its verdict of equivalence and exit status 0, and sign-off
+gave::
 
-    eqcheck: Verdict: EQUIVALENT (exit 0)
     PASS  frozen       5 of 5 items passed, 630 s
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS lc3e-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
