@@ -106,8 +106,10 @@ R21    The specification placed the lane array,    serious   A fence of the lane
        region, but no script holds them there,               37). The specification now says that the bank   registers in the region, wire
        and 21 % of the lane array's cells stood              registers stand in the region and the placer    of the crossbar and read
        in it, 46 % west of the cluster.                      draws part of the lane array there, and the     paths; unit picture
-                                                             share is measured (327 of 1,272 registers, run
-                                                             39).
+                                                             share is measured: 327 of 1,272 registers in
+                                                             run 39, 219 of 1,266 in the final base (run
+                                                             51), where most of the lane array stands west
+                                                             of the cluster again.
 R22    No cell carries the crossbar's name, so a   moderate  Flat synthesis keeps only register names and    ``flow/bank_wires.tcl``, which
        check or region that finds it by name                 the crossbar has none. It is measured as the    fails when no bank register is
        matches nothing, and the unit picture's               input cones of the banks' request registers,    found; the legend

@@ -130,10 +130,38 @@ A reviewer given only the requirements and the changed floorplan worked
 cases through it. Its findings are rows R21 to R26 of the review table
 (``doc/design_review.rst``).
 
-5 Left open
+5 The lane region in the final base
+===================================
+
+The placement moves with every setting that it reads, the repair margin
+among them, and the base of release 2.0 (runs 44 and 51) drew less of
+the lane array into the lane region than run 34 did. Its figures at
+global placement are listed in the following table beside those of run 31
+on the old floorplan.
+
+=====================================  ==============  ==============
+Figure, global placement               Run 31          Run 51
+=====================================  ==============  ==============
+Lane registers in the lane region      0 of 1,261      219 of 1,266
+Lane registers, mean position, um      530, 750        498, 720
+Crossbar wire                          265 mm          275 mm
+Read-path wire                         246 mm          336 mm
+Placed setup, 8.680 ns                 +0.336 ns       +0.582 ns
+Placed setup, 8.333 ns                 -0.011 ns       +0.235 ns
+=====================================  ==============  ==============
+
+In the final base most of the lane array stands west of the cluster
+again, as in run 31, and the wire of the bank paths is longer, while the
+placed slack is 0.25 ns better at both periods. The lane region was kept
+for that slack and for the lower overflow at the same pins (45 against
+58 tracks), not for the place of the lane array, which no setting tried
+here holds among the banks.
+
+6 Left open
 ===========
 
 The first global route still overflows (section 8.9 of the specification
-and ``signoff/pending``). Three quarters of the lane array's registers stay
-outside the lane region, west and north of the cluster, where the MDCT
-and TNS units that drive the lanes stand.
+and ``signoff/pending``). Most of the lane array's registers stay outside
+the lane region, west of the cluster, beside the MDCT and TNS units that
+drive the lanes, and the bank read paths of the final base are longer
+than those of run 31.

@@ -62,8 +62,11 @@ order along the data flow.
   upper pair faces down and the lower pair faces up, across the lane
   region, and the cluster is centred in the middle band with 360 um
   between the pin edges. The bank request and read registers stand
-  in the lane region beside the banks' pins, and the placer puts the
-  crossbar and part of the lane array there as well (section 8.9).
+  in the lane region beside the banks' pins, with part of the crossbar
+  and of the lane array. In the base of release 2.0, 219 of the lane
+  array's 1,266 registers stand there and most of the rest west of the
+  cluster, and the region gains 0.25 ns of placed slack at both periods
+  against the 160 um channel (``runs/r13_pins_floorplan.rst``).
 * The frame buffers stand 40 um clear of the east edge and face each other
   across 161.65 um, 160 um rounded up to whole rows. ``u_fbuf_ram1``
   stands 160 um above the south row. The
