@@ -77,8 +77,9 @@ the worst path; round 0 gave the same figure (R16).
 
 The base's cell area fell by 1 % and its power at 8.680 ns by 0.4 %,
 with the lane region, the tree on Metal3 to Metal5 and the smaller
-margin. Its setup slack rose by 0.19 ns, mostly from the lane region,
-which gained 0.34 ns of placed slack (R13).
+margin. Its setup slack rose by 0.19 ns; at global placement the new
+floorplan has 0.25 ns more slack than the old one at both periods (R13,
+section 5).
 
 The flow's reports of the runs of this record are listed in the following
 table, setup at the slow corner and hold at the fast corner on the corner
@@ -101,7 +102,7 @@ Run 44 placed differently from runs 39 and 40 (placed setup +0.582 against
 
 The sign-off command's first run on run 44 was ended by the machine's
 memory limit after 23 minutes, while a DRC run and the hand-off views
-ran beside it; the 24 checks that had finished had passed. ``make
+ran beside it; the 23 checks that had finished had passed. ``make
 signoff`` from a clean checkout of 75ddca1 then rebuilt the same layout,
 whose base DEF and netlist are byte-identical to those of run 44, and
 signed off both databases (runs 51 and 52)::
