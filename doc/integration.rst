@@ -278,3 +278,10 @@ The delivered layout has the following open items:
 
 * The first global route of the base keeps 19 tracks over capacity.
   Detailed routing is clean.
+* The kit's rule tables give 9,216 off-grid Metal1 pin markers, all
+  inside the kit's SRAM macros, on both databases. The latch-up rules give
+  no marker on the base. The rest of the kit's extra rules did not finish
+  on this layout; on the layout of release 1.1 they gave 4 Metal2 endcap
+  markers (M2.c1) inside the SRAMs.
+* The block leaves TopMetal2 and Activ under the kit's global densities,
+  for the chip's fill (section 9).

@@ -69,7 +69,8 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 50      0bd5551        DRC, latch-up     n/a          n/a        n/a          n/a       0 (21)    n/a         R11
 51      75ddca1        sign-off, full    +0.753       0          +0.109       19        0 (3)     1.62        R15
 52      75ddca1        sign-off, ECO     +0.406 (5)   0          +0.109       n/a       0 (3)     1.62        R16
-53      0bd5551        DRC, latch-up     n/a          n/a        n/a          n/a       (22)      n/a         R17
+53      0bd5551        DRC, latch-up     n/a          n/a        n/a          n/a       0 (22)    n/a         R17
+54      75ddca1        DRC, extra rules  n/a          n/a        n/a          n/a       (23)      n/a         R17
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -125,10 +126,16 @@ Notes to the table:
     tree of 655081b: the fill drawn before the routed repairs (45) and
     after them (46), and the sign-off command's routing, DRC and LVS
     checks on run 46 (47).
-20. The rule tables, density and the extra rules without latch-up, on the
-    GDS of run 44, which is that of run 51 (R17).
+20. The rule tables and density on the GDS of run 44, whose geometry is
+    that of run 51: 9,216 off-grid Metal1 pin markers inside the kit's
+    SRAMs, TM2.c and AFil.g. The extra rules without latch-up were stopped
+    unfinished after 12,356 s (R17).
 21. On the GDS of run 31, the layout of run 28; five rules, no marker.
-22. On the GDS of run 44, which is that of run 51 (R17).
+22. On the GDS of run 44, whose geometry is that of run 51; five rules,
+    no marker, 8,072 s (R17).
+23. As run 49, on the GDS of the ECO database (run 48, whose geometry is
+    that of run 52): the same markers; the extra rules stopped unfinished
+    after 5,898 s (R17).
 
 Runs 31 to 53 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run. Runs 51 and 52 are ``make signoff`` from a
