@@ -122,8 +122,8 @@ The outcome of each reset is given in the following table.
 ===================  ===========================================================================
 Reset                Outcome
 ===================  ===========================================================================
-core_rst_n alone     The table commit, the budgets (back to 100 bytes), the counters and the
-                     input buffer are cleared. Table contents stay, but a table load cut by the
+core_rst_n alone     The table commit, the budgets (back to 100 bytes), the counters, the
+                     discard flag and the input buffer are cleared. Table contents stay, but a table load cut by the
                      reset must be sent again. A frame being received or coded is lost. The
                      input then discards beats up to and including the next TLAST (section
                      4.5). The link side finishes the packet on ``m_axis``. A packet queued
@@ -259,7 +259,8 @@ word of a configuration packet without TLAST, a beat with the other TUSER
 inside a packet, or the 480th beat of a PCM frame without TLAST. After a
 malformed beat the input discards beats up to and including the next TLAST
 and then reads the next beat as the first of a packet. A malformed beat that
-itself carries TLAST ends its own discard.
+itself carries TLAST ends its own discard. The discard flag of status word 1
+(section 5.3) reports each discard that a malformed beat starts.
 
 After a core reset the input also discards beats up to and including the
 next TLAST, because it cannot know where the host was in a packet. The host
@@ -344,7 +345,8 @@ Word   Bits     Content
 =====  =======  ===================================================================
 0      31:0     header word of the configuration packet, as received
 1      31:24    result code
-1      23:17    0
+1      23:18    0
+1      17       discard flag (below)
 1      16       1 when the tables are committed, after this packet
 1      15:0     frames dropped since the previous status packet, saturated
 2      31:25    0
@@ -363,6 +365,32 @@ Word   Bits     Content
 
 The cycle counts of words 4 to 6 belong to the last channel frame coded
 before the request and are counted in ``clk_core`` cycles.
+
+The discard flag in bit 17 of word 1 is 1 when the input has started at
+least one discard after a malformed beat (section 4.5) since word 1 of the
+previous status packet was written, and 0 otherwise. The firmware reads it
+to learn that the host sent a malformed packet that got no status packet of
+its own. The flag follows these rules:
+
+- Writing word 1 of a status packet into the frame buffer clears the flag.
+  A discard that starts after that write is reported in the next status
+  packet.
+- A malformed beat in a configuration packet is answered by the packet's
+  own status packet with its result code, and the discard that follows
+  starts once that status packet has been queued. The flag therefore
+  reports it in the next status packet.
+- A malformed beat in a PCM frame starts its discard at once, so the next
+  status packet reports it.
+- A malformed beat that carries TLAST ends its own discard, starts none and
+  leaves the flag unchanged.
+- The discard after a core reset and the PCM frames discarded before the
+  table commit do not set the flag. A core reset clears it.
+- A link reset leaves the flag as it is. A status packet that a link reset
+  drops takes the flag that it carried with it.
+
+The base database and the 120 MHz database give 0 in bit 17. The flag is
+present in the ``meco`` database, which is made from the 120 MHz database
+by a metal-only change (specification, section 12).
 
 5.4 Predicted fields
 --------------------
