@@ -72,7 +72,10 @@
       "+test=idle",
       "+test=malformed +seed=8"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "LC3E_NO_DISCARD_FLAG"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lc3e_model.py",
@@ -98,5 +101,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": [
+    "LC3E_NO_DISCARD_FLAG"
+  ]
 }

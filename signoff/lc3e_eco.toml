@@ -2,6 +2,12 @@
 # lc3e_eco.toml : timing ECO database at 120 MHz
 # ============================================================================
 
+# Release 2.0 function, without the discard flag
+design = "design.json"
+
+[files]
+synth = "build/synth/lc3e.synth.v"
+
 # Power, on the workload run at this period
 [power]
 workload = "test=workload +period_ns=8.333"
