@@ -67,13 +67,6 @@ module stream_in #(
     localparam logic [7:0] CODE_LENGTH  = 8'h03;
     localparam logic [7:0] CODE_RANGE   = 8'h04;
 
-    // Release 2.0 status words, kept for the base and 120 MHz layouts
-`ifdef LC3E_NO_DISCARD_FLAG
-    localparam bit DISCARD_FLAG = 1'b0;
-`else
-    localparam bit DISCARD_FLAG = 1'b1;
-`endif
-
     localparam logic [8:0] BUDGET_RESET = 9'd100;
     localparam logic [7:0] STATUS_FIRST = 8'd200;
     localparam logic [7:0] STATUS_LAST  = 8'd248;
@@ -519,6 +512,9 @@ module stream_in #(
         end
     end
 
+    // The base and 120 MHz layouts are built with LC3E_NO_DISCARD_FLAG and
+    // keep the status words of release 2.0, netlist for netlist.
+`ifndef LC3E_NO_DISCARD_FLAG
     // ========================================================================
     // Discard flag
     // ========================================================================
@@ -531,20 +527,17 @@ module stream_in #(
                          | ((state == S_PUSH) & desc_ready & discard_after);
     assign word_one_write = stat_write & stat_ready & (status_word == 3'd1);
 
-    if (DISCARD_FLAG) begin : g_discard_flag
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                discard_flag <= 1'b0;
-            end else if (discard_start) begin
-                discard_flag <= 1'b1;
-            end else if (word_one_write) begin
-                discard_flag <= 1'b0;
-            end
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discard_flag <= 1'b0;
+        end else if (discard_start) begin
+            discard_flag <= 1'b1;
+        end else if (word_one_write) begin
+            discard_flag <= 1'b0;
         end
-    end else begin : g_no_discard_flag
-        assign discard_flag = 1'b0;
     end
 
+`endif
     // ========================================================================
     // Status packet
     // ========================================================================
@@ -555,7 +548,11 @@ module stream_in #(
     always_comb begin
         case (status_word)
             3'd0:    stat_wdata = header;
+`ifdef LC3E_NO_DISCARD_FLAG
+            3'd1:    stat_wdata = {result, 7'd0, committed, dropped_count};
+`else
             3'd1:    stat_wdata = {result, 6'd0, discard_flag, committed, dropped_count};
+`endif
             3'd2:    stat_wdata = {7'd0, budget1, 7'd0, budget0};
             3'd3:    stat_wdata = {16'd0, coded_count};
             3'd4:    stat_wdata = perf_counts[31:0];
