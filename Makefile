@@ -11,6 +11,10 @@ PDK_ROOT    ?= /opt/pdk
 export PDK_ROOT CORE_PERIOD
 
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+
+# The base and 120 MHz layouts keep release 2.0's status words; the
+# meco layout and its netlist are built without the define.
+RTL_DEFINES ?= LC3E_NO_DISCARD_FLAG
 CONSTRAINTS := flow/constraints/lc3e.sdc
 SIGNOFF     := signoff/lc3e.toml
 
