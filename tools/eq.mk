@@ -25,7 +25,7 @@ EQ_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'in/$(n
 eq-run: $(SYNTH_NETLIST) $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top lc3e -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	gatesyn ref --top lc3e -G LANES=$(LANES) $(foreach name,$(RTL_DEFINES),-D $(name)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	    $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
 	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
