@@ -349,6 +349,14 @@ core, 56 % utilization at 1.5:1             2,787.84 x 1,859.76 um
 die, with the ring margin                   2,828.16 x 1,905.12 um
 ==========================================  ==================================
 
+The RTL has changed once since the freeze, for a change of the interface:
+bit 17 of status word 1 carries the discard flag (interface, section 5.3).
+The change is in ``stream_in`` alone, and the words of release 2.0 are kept
+under the define ``LC3E_NO_DISCARD_FLAG``, with which the base and the
+120 MHz database are built. With the define the synthesized netlist is
+byte-identical to the frozen one. The flag reaches silicon through the
+metal-only change of section 12.
+
 11 Timing ECO to 120 MHz
 ========================
 
@@ -391,3 +399,81 @@ nothing failing (round 0, ``runs/r16_eco_rounds.rst``), and one end stood
 under the margin. Round 1 resized one cell on that end. Its netlist is
 equivalent to the RTL, and the ECO database is signed off in its own
 configuration (``signoff/lc3e_eco.toml``).
+
+12 Spare cells and the metal-only change
+========================================
+
+12.1 Spare cells
+----------------
+
+The base carries groups of spare cells, so that a change found after the
+base layers are made can be made in metal. Each group lies in one row and
+holds the cells of the following table. Inputs are tied low, outputs are
+open, and the cells are placed fixed and kept from every repair. The
+flip-flop is clocked by ``clk_core``, reset by the core reset and stitched
+into a scan chain, so that a used one is timed, reset and tested.
+
+=====================  ==================  =====  =================================
+Cell                   Function            Count  Connection
+=====================  ==================  =====  =================================
+``sg13g2_sdfrbp_1``    scan flip-flop      1      CLK, RESET_B, SCE and the chain
+``sg13g2_nand2_2``     NAND2               1      inputs tied
+``sg13g2_nor2_2``      NOR2                1      inputs tied
+``sg13g2_and2_2``      AND2                1      inputs tied
+``sg13g2_or2_2``       OR2                 1      inputs tied
+``sg13g2_a21oi_2``     AOI21               1      inputs tied
+``sg13g2_o21ai_1``     OAI21               1      inputs tied
+``sg13g2_mux2_2``      MUX2                1      inputs tied
+``sg13g2_inv_2``       inverter            1      input tied
+``sg13g2_buf_2``       buffer              1      input tied
+``sg13g2_tielo``       tie low             3      eight inputs each at most
+=====================  ==================  =====  =================================
+
+The groups are placed on the rows before the power grid
+(``flow/spares.tcl``): first on a hexagonal lattice whose pitch covers a
+radius of 150 um, then at the points that are still farthest from a group,
+until every sampled row point lies within 150 um of a group's centre.
+Instances are named ``spare_gNN_KIND_N`` (the flip-flop ``spare_gNN_dff``),
+numbered by row from the south-west. The core keeps room for them in its
+derivation (``flow/core_size.py``).
+
+12.2 Metal-only change
+----------------------
+
+A change of function on the 120 MHz database is made by a script in
+``eco/`` that joins spare cells in metal. It adds, removes, resizes and
+moves no cell and changes no base layer (wells, implants, Activ, GatPoly,
+Cont), so antennas are repaired in metal, never with a diode. The steps are
+these:
+
+#. The logic is written in spare cells near the registers it joins, and
+   each pin is taken off its tie net or its old net and put on the new one.
+#. In a scratch session from the 120 MHz DEF, every other net is held as
+   fixed wiring, the metal fill is left out on the layers that the change
+   may use, and the changed nets are routed, globally and in detail, on
+   Metal2 and Metal3 only.
+#. The new wiring is joined to the patched database. Fill shapes on the
+   changed layers that come closer to a new wire than the fill's own
+   spacing are removed, and fill is drawn again on those layers where
+   shapes were removed.
+#. The script writes the ``meco`` variant of the flow, whose final report
+   writes the database, DEF, netlist, parasitics and GDS.
+
+The discard flag (interface, section 5.3) takes one spare flip-flop and
+combinational spares for these equations, where ``D`` is the data input
+of a state or word-count register of ``stream_in`` and ``Q`` its output:
+
+- set = ``state`` moves from ``S_PCM`` or ``S_PUSH`` to ``S_DISCARD``:
+  Q(state[1]) and not Q(state[0]) and D(state) = 0.
+- clear = status word 1 is written: Q(status_word[0]) and D(status_word)
+  = 2.
+- flag_next = set or (flag and not clear).
+- The data input of frame buffer 0's request register for bit 17 becomes
+  its old value or (flag and clear), since status word 1 holds 0 there
+  before the change and is written exactly when the word count moves from
+  1 to 2.
+
+The frozen check keeps the cells, the fillers and every layer above Via2
+of the 120 MHz database, and the command's equivalence compares the
+changed netlist with the changed RTL, synthesized without the define.
+
