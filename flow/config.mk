@@ -45,8 +45,11 @@ export SETUP_SLACK_MARGIN = 0.26
 # Floorplan
 # ============================================================================
 
-# The core is sized from the netlist's cells, with the scan twins and tie
-# cells that the floorplan adds, and the macros at 56 %. It reads the flow's
+# Spare cell groups lie within SPARE_RADIUS um of every row.
+export SPARE_RADIUS = 150
+
+# The core is sized from the netlist's cells, with the scan twins, tie
+# cells and spare cells that the floorplan adds, and the macros at 56 %. It reads the flow's
 # copy of the netlist, so that every step of one run sees the same core.
 CORE_NETLIST = $(firstword $(wildcard $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/1_2_yosys.v) \
                  $(SYNTH_NETLIST_FILES))
@@ -67,6 +70,7 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export SPARE_CELLS_TCL     = $(FLOW_DIR)/spares.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # The macro script places every macro and its keep-outs. The macro placer

@@ -15,6 +15,10 @@ ROW = 3.78
 MARGIN_SITES = 42
 MARGIN_ROWS = 6
 MACROS = 15
+
+# Room for the spare cell groups that the floorplan adds (97 groups of
+# 194.1 um2 within 150 um of every row).
+SPARE_AREA = 19100.0
 TIE_CELLS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 
 # Each flop is swapped for its scan twin after the floorplan, so the
@@ -96,7 +100,7 @@ def main():
                  f"expected {MACROS} macros and some cells")
 
     # whole sites across, whole rows up
-    core_area = (cells + scan_increase + ties + macros) / UTILIZATION
+    core_area = (cells + scan_increase + ties + SPARE_AREA + macros) / UTILIZATION
     sites = round(math.sqrt(core_area * ASPECT) / SITE)
     rows = round(sites * SITE / ASPECT / ROW)
     width = sites * SITE
@@ -110,6 +114,7 @@ def main():
         print(f"cells {sum(n for m, n in counts.items() if sizes[m][1] == 'CORE')}, "
               f"{cells / 1e6:.3f} mm2, scan twins add {scan_increase / 1e6:.3f} mm2, "
               f"tie cells {sum(tie_loads.values())} add {ties / 1e6:.3f} mm2, "
+              f"spare cells {SPARE_AREA / 1e6:.3f} mm2, "
               f"macros {macros / 1e6:.3f} mm2", file=sys.stderr)
         print(f"core {core_area / 1e6:.3f} mm2 at {UTILIZATION:.0%}, {sites} sites x {rows} rows "
               f"({width:.2f} x {height:.2f} um, {width / height:.3f}:1)", file=sys.stderr)

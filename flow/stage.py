@@ -52,7 +52,8 @@ STEPS = {
 
 # Settings of this flow's own, by the stage whose hook reads them.
 OWN_STAGES = {"POST_CTS_SDC": ["cts"], "ROUTED_HOLD_MARGIN": ["route"], "ROUTED_CLOCK_SKEW": ["route"],
-              "METAL_FILL_TCL": ["route"], "METAL_FILL_RULES": ["route"], "METAL_FILL_CLOCK_SPACE": ["route"]}
+              "METAL_FILL_TCL": ["route"], "METAL_FILL_RULES": ["route"], "METAL_FILL_CLOCK_SPACE": ["route"],
+              "SPARE_CELLS_TCL": ["floorplan"], "SPARE_RADIUS": ["floorplan"]}
 
 # Settings that name places or tools, not content.
 IGNORED = re.compile(r"^(PNR_.*|RESULTS_.*|DESIGN_CONFIG|SDC_FILE_CLOCK_PERIOD|WORK_HOME|RESULTS_DIR|LOG_DIR|REPORTS_DIR|OBJECTS_DIR|FLOW_HOME|"

@@ -47,3 +47,6 @@ foreach blockage $channels {
   }
 }
 puts "tapcell: $removed rows cut at [llength $channels] parts of the spectrum channel"
+
+# Spare cells go in once the rows are final.
+source $::env(SPARE_CELLS_TCL)
