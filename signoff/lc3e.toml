@@ -53,6 +53,10 @@ to = ["u_stream_out.base", "u_stream_out.buffer", "u_stream_out.bytes", "u_strea
       "u_fbuf_ram0.b_req_addr", "u_fbuf_ram0.b_req_en", "u_fbuf_ram1.b_req_addr", "u_fbuf_ram1.b_req_en"]
 reason = "a descriptor is read only after the synchronized write pointer shows it, and stays unchanged until the read pointer passes it"
 
+# Design rules, as the constraints set them
+[timing]
+max_slew_ns = 1.0
+
 # Decks
 # The kit's extra rules take three hours on this die, and their latch-up
 # rule LU.a did not finish in over two, so they are left out here as at a

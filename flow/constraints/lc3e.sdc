@@ -67,6 +67,16 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ============================================================================
+# Design rules
+# ============================================================================
+
+# Transition is held to 1.0 ns on data and clock nets in both modes, where
+# the library alone allows 2.5 ns. Release 2.0 had stages at up to 2.2 ns
+# whose delay alone took over 1 ns at the slow corner; 1.0 ns is under the
+# delay tables' 1.263 ns point and about a ninth of the 8.680 ns period.
+set_max_transition 1.0 [current_design]
+
+# ============================================================================
 # Port budgets
 # ============================================================================
 
