@@ -12,9 +12,12 @@ export PDK_ROOT CORE_PERIOD
 
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 
-# The base and 120 MHz layouts keep release 2.0's status words; the
-# meco layout and its netlist are built without the define.
-RTL_DEFINES ?= LC3E_NO_DISCARD_FLAG
+# The frozen RTL builds the base and 120 MHz layouts. The metal-only change
+# has its RTL as patches in eco/, applied to copies of the frozen units.
+MECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+MECO_RTL_DIR   := $(BUILD)/meco/rtl
+MECO_UNITS     := $(foreach patch,$(MECO_PATCHES),$(MECO_RTL_DIR)/$(basename $(shell sed -n 's|^+++ b/||p' $(patch))).sv)
+MECO_RTL_FILES := $(filter-out $(patsubst $(MECO_RTL_DIR)/%,rtl/%,$(MECO_UNITS)),$(RTL_FILES)) $(MECO_UNITS)
 CONSTRAINTS := flow/constraints/lc3e.sdc
 SIGNOFF     := signoff/lc3e.toml
 
@@ -29,6 +32,17 @@ LAYOUT_CHECK_TARGET ?= check-targets
 
 .PHONY: all synth eq place place-check test signoff clean FORCE
 all: synth
+
+# Each patch names the unit that it changes. A patch that no longer applies
+# to the frozen unit stops the build.
+$(MECO_RTL_DIR)/%.sv: rtl/%.sv $(MECO_PATCHES)
+	@mkdir -p $(@D)
+	cp rtl/$*.sv $@.new
+	patch --quiet --no-backup-if-mismatch $@.new < $$(grep -l '^+++ b/$*.sv' $(MECO_PATCHES))
+	mv $@.new $@
+
+.PHONY: meco-rtl
+meco-rtl: $(MECO_UNITS)
 
 include tools/synth.mk
 include tools/eq.mk

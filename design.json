@@ -101,8 +101,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "defines": [
-    "LC3E_NO_DISCARD_FLAG"
-  ]
+  }
 }

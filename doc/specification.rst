@@ -349,13 +349,13 @@ core, 56 % utilization at 1.5:1             2,787.84 x 1,859.76 um
 die, with the ring margin                   2,828.16 x 1,905.12 um
 ==========================================  ==================================
 
-The RTL has changed once since the freeze, for a change of the interface:
-bit 17 of status word 1 carries the discard flag (interface, section 5.3).
-The change is in ``stream_in`` alone, and the words of release 2.0 are kept
-under the define ``LC3E_NO_DISCARD_FLAG``, with which the base and the
-120 MHz database are built. With the define the synthesized netlist is
-byte-identical to the frozen one. The flag reaches silicon through the
-metal-only change of section 12.
+The frozen RTL has one change asked for since, for a change of the
+interface: bit 17 of status word 1 carries the discard flag (interface,
+section 5.3). The frozen units stay as they are and build the base and the
+120 MHz database. The change is a patch of ``stream_in`` in ``eco/``, which
+the build applies to a copy of the frozen unit (``make meco-rtl``), so that
+the changed unit cannot drift from the frozen one. The flag reaches silicon
+through the metal-only change of section 12.
 
 11 Timing ECO to 120 MHz
 ========================

@@ -512,32 +512,6 @@ module stream_in #(
         end
     end
 
-    // The base and 120 MHz layouts are built with LC3E_NO_DISCARD_FLAG and
-    // keep the status words of release 2.0, netlist for netlist.
-`ifndef LC3E_NO_DISCARD_FLAG
-    // ========================================================================
-    // Discard flag
-    // ========================================================================
-
-    logic discard_start;
-    logic word_one_write;
-    logic discard_flag;
-
-    assign discard_start = ((state == S_PCM) & pop & ~head_last & (head_user | (sample == 9'd479)))
-                         | ((state == S_PUSH) & desc_ready & discard_after);
-    assign word_one_write = stat_write & stat_ready & (status_word == 3'd1);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            discard_flag <= 1'b0;
-        end else if (discard_start) begin
-            discard_flag <= 1'b1;
-        end else if (word_one_write) begin
-            discard_flag <= 1'b0;
-        end
-    end
-
-`endif
     // ========================================================================
     // Status packet
     // ========================================================================
@@ -548,11 +522,7 @@ module stream_in #(
     always_comb begin
         case (status_word)
             3'd0:    stat_wdata = header;
-`ifdef LC3E_NO_DISCARD_FLAG
             3'd1:    stat_wdata = {result, 7'd0, committed, dropped_count};
-`else
-            3'd1:    stat_wdata = {result, 6'd0, discard_flag, committed, dropped_count};
-`endif
             3'd2:    stat_wdata = {7'd0, budget1, 7'd0, budget0};
             3'd3:    stat_wdata = {16'd0, coded_count};
             3'd4:    stat_wdata = perf_counts[31:0];
