@@ -25,7 +25,7 @@ EQ_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'in/$(n
 eq-run: $(SYNTH_NETLIST) $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top lc3e -G LANES=$(LANES) $(foreach name,$(RTL_DEFINES),-D $(name)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	gatesyn ref --top lc3e -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	    $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
 	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
@@ -67,3 +67,13 @@ eco-eq:
 	for netlist in $(ECO_ROUND_NETLISTS); do \
 	  $(MAKE) --no-print-directory eq-run NETLIST=$$netlist EQ_DIR=$(BUILD)/eq-$$(basename $$netlist .v) || exit 1; \
 	done
+
+# The metal-only change's netlist against the patched RTL
+MECO_NETLIST ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/meco/6_final.v
+
+.PHONY: meco-eq
+meco-eq: meco-rtl
+	@test -s $(MECO_NETLIST) || { echo "meco-eq: no netlist $(MECO_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory eq-run NETLIST=$(MECO_NETLIST) EQ_DIR=$(BUILD)/eq-meco \
+	  SYNTH_DIR=$(BUILD)/synth_meco RTL_FILES='$(MECO_RTL_FILES)'
+

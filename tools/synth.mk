@@ -26,7 +26,7 @@ SYNTH_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
 # The netlist is redone when the content of an input or a setting changes,
 # whatever the files' dates say.
 SYNTH_INPUTS   := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/synth.mk $(SYNTH_LIBS)
-SYNTH_SETTINGS := LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) DONT_USE=$(SYNTH_DONT_USE) DEFINES=$(RTL_DEFINES)
+SYNTH_SETTINGS := LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) DONT_USE=$(SYNTH_DONT_USE)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -37,7 +37,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_TOP=lc3e LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) SYNTH_OUT=$(SYNTH_DIR) \
-	SYNTH_SDC=$(CONSTRAINTS) SYNTH_RTL='$(RTL_FILES)' SYNTH_DEFINES='$(RTL_DEFINES)' SYNTH_MACROS='$(SYNTH_MACROS)' \
+	SYNTH_SDC=$(CONSTRAINTS) SYNTH_RTL='$(RTL_FILES)' SYNTH_MACROS='$(SYNTH_MACROS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(SYNTH_THREADS) \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -47,6 +47,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth-netlist synth-meco
 synth-netlist: $(SYNTH_NETLIST)
 
-# The changed function, without the define that keeps release 2.0's words
-synth-meco:
-	$(MAKE) synth-netlist SYNTH_DIR=$(BUILD)/synth_meco RTL_DEFINES=
+# The changed function of the metal-only change, from the patched copies
+synth-meco: meco-rtl
+	$(MAKE) synth-netlist SYNTH_DIR=$(BUILD)/synth_meco RTL_FILES='$(MECO_RTL_FILES)'

@@ -38,11 +38,7 @@ set_dont_use [concat $::env(SYNTH_DONT_USE)]
 # Design
 # ============================================================================
 
-set defines {}
-foreach name $::env(SYNTH_DEFINES) {
-    lappend defines -define $name
-}
-read_rtl -top $top -parameter LANES=$lanes {*}$defines {*}$sources
+read_rtl -top $top -parameter LANES=$lanes {*}$sources
 
 # Registers keep their names and polarity, and constant or equal ones stay,
 # so the register-by-register checks of sign-off find each one.
