@@ -272,7 +272,7 @@ foreach anchor [lsort -real -index 3 [lsort -real -index 2 $groups]] {
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
 
     if {$kind eq "tie"} {
-      set net [odb::dbNet_create $block ${prefix}_tie_$index]
+      set net [odb::dbNet_create $block ${prefix}_low_$index]
       [$inst findITerm L_LO] connect $net
       lappend ties $net
       lappend untouched $inst
