@@ -1,27 +1,33 @@
 --- a/stream_in.sv
 +++ b/stream_in.sv
-@@ -513,6 +513,28 @@
+@@ -513,6 +513,34 @@
      end
  
      // ========================================================================
 +    // Discard flag
 +    // ========================================================================
 +
++    logic discard_leaving;
 +    logic discard_start;
 +    logic word_one_write;
 +    logic discard_flag;
 +
-+    assign discard_start = ((state == S_PCM) & pop & ~head_last & (head_user | (sample == 9'd479)))
-+                         | ((state == S_PUSH) & desc_ready & discard_after);
++    // The flag is set in the cycle after S_DISCARD is entered from S_PCM or
++    // S_PUSH, which no status write can follow that soon.
++    assign discard_start = discard_leaving & (state == S_DISCARD);
 +    assign word_one_write = stat_write & stat_ready & (status_word == 3'd1);
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
++            discard_leaving <= 1'b0;
 +            discard_flag <= 1'b0;
-+        end else if (discard_start) begin
-+            discard_flag <= 1'b1;
-+        end else if (word_one_write) begin
-+            discard_flag <= 1'b0;
++        end else begin
++            discard_leaving <= (state == S_PCM) | (state == S_PUSH);
++            if (discard_start) begin
++                discard_flag <= 1'b1;
++            end else if (word_one_write) begin
++                discard_flag <= 1'b0;
++            end
 +        end
 +    end
 +
@@ -29,7 +35,7 @@
      // Status packet
      // ========================================================================
  
-@@ -522,7 +544,7 @@
+@@ -522,7 +550,7 @@
      always_comb begin
          case (status_word)
              3'd0:    stat_wdata = header;
