@@ -12,9 +12,10 @@ PNR_WORK     ?= $(PNR_ROOT)/build/flow
 PNR_NETLIST  ?= $(PNR_ROOT)/build/synth/lc3e.synth.v
 PNR_SDC      ?= $(PNR_ROOT)/flow/constraints/lc3e.sdc
 PNR_CONFIG    = $(PNR_ROOT)/flow/config.mk
-PNR_RESULTS   = $(PNR_WORK)/results/ihp-sg13g2/lc3e/base
-PNR_OBJECTS   = $(PNR_WORK)/objects/ihp-sg13g2/lc3e/base
-PNR_REPORTS   = $(PNR_WORK)/reports/ihp-sg13g2/lc3e/base
+PNR_VARIANT  ?= base
+PNR_RESULTS   = $(PNR_WORK)/results/ihp-sg13g2/lc3e/$(PNR_VARIANT)
+PNR_OBJECTS   = $(PNR_WORK)/objects/ihp-sg13g2/lc3e/$(PNR_VARIANT)
+PNR_REPORTS   = $(PNR_WORK)/reports/ihp-sg13g2/lc3e/$(PNR_VARIANT)
 PNR_PICTURE  ?= $(PNR_ROOT)/doc/layout.png
 SRAM_LEF_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
@@ -247,3 +248,39 @@ eco-rounds: corner-spefs
 	$(PNR_ECO_ORFS) do-gds
 	python3 $(PNR_ROOT)/flow/gds_pins.py $(ECO_RESULTS)/6_final.gds \
 	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# ============================================================================
+# Metal-only change
+# ============================================================================
+
+# The change reads the 120 MHz database with the last round's parasitics,
+# joins spare cells in metal and becomes the meco variant's fill stage, from
+# which the flow writes the final database, DEF, netlist, parasitics and GDS.
+MECO_SCRIPT   ?= $(PNR_ROOT)/eco/discard_flag.tcl
+MECO_RESULTS   = $(PNR_WORK)/results/ihp-sg13g2/lc3e/meco
+MECO_OBJECTS   = $(PNR_WORK)/objects/ihp-sg13g2/lc3e/meco
+PNR_MECO_ORFS  = $(PNR_ORFS) FLOW_VARIANT=meco
+ECO_LAST_ROUND = $(basename $(notdir $(lastword $(ECO_ROUNDS))))
+
+.PHONY: meco-change
+meco-change:
+	@test -s $(ECO_RESULTS)/6_final.odb || { echo "meco: no 120 MHz database"; exit 1; }
+	rm -rf $(MECO_RESULTS) $(MECO_OBJECTS) $(PNR_WORK)/logs/ihp-sg13g2/lc3e/meco $(PNR_WORK)/reports/ihp-sg13g2/lc3e/meco
+	mkdir -p $(MECO_RESULTS) $(MECO_OBJECTS)
+	cp $(ECO_RESULTS)/6_final.odb $(MECO_RESULTS)/start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(MECO_RESULTS)/start.sdc
+	for corner in slow fast; do cp $(ECO_RESULTS)/$(ECO_LAST_ROUND)_$$corner.spef $(MECO_RESULTS)/start_$$corner.spef; done
+	$(PNR_MECO_ORFS) run RUN_SCRIPT=$(MECO_SCRIPT) RUN_LOG_NAME_STEM=change \
+	  ECO_START=start.odb ECO_START_SDC=start.sdc ECO_SPEF=$(MECO_RESULTS)/start \
+	  ECO_RESULT=change ECO_PERIOD=$(ECO_PERIOD) ECO_STEPS=$(PNR_ROOT)/eco/steps.tcl \
+	  ECO_CORNER_SPEF=$(PNR_ROOT)/flow/corner_spef.py \
+	  > $(MECO_OBJECTS)/change.out 2>&1 || { tail -20 $(MECO_OBJECTS)/change.out; exit 1; }
+	grep -E '^(eco|discard_flag):' $(MECO_OBJECTS)/change.out
+	cp $(MECO_RESULTS)/change.odb $(MECO_RESULTS)/6_1_fill.odb
+	cp $(MECO_RESULTS)/change.sdc $(MECO_RESULTS)/6_1_fill.sdc
+	cp $(MECO_RESULTS)/change.sdc $(MECO_RESULTS)/6_final.sdc
+	$(PNR_MECO_ORFS) do-6_report
+	$(PNR_MECO_ORFS) do-gds
+	python3 $(PNR_ROOT)/flow/gds_pins.py $(MECO_RESULTS)/6_final.gds \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
