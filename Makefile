@@ -143,8 +143,20 @@ ECO_BASE_DEF ?= $(PLACED_DIR)/6_final.def
 ECO_PLANTS   ?= $(BUILD)/checks
 
 .PHONY: eco eco-budget frozen-layout
-eco: gds
+eco: gds meco-rtl
 	$(MAKE) eco-rounds
+	$(MAKE) meco-change
+
+# clk_core and clk_link skew of a database made from the base by ECO, by the
+# project's measure (VARIANT eco or meco)
+VARIANT ?= eco
+
+.PHONY: variant-clocks
+variant-clocks:
+	$(MAKE) clock-report PNR_VARIANT=$(VARIANT)
+	python3 checks/targets.py --clocks-only \
+	  --final-def $(BUILD)/flow/results/ihp-sg13g2/lc3e/$(VARIANT)/6_final.def \
+	  --clock-table $(BUILD)/flow/reports/ihp-sg13g2/lc3e/$(VARIANT)/6_clock_skew.txt
 
 # at most 4 % of the base's standard cells changed, and a planted 5 % fails
 eco-budget:
@@ -206,10 +218,12 @@ drc-latchup:
 # them. The figures of both runs go to runs/signoff.csv.
 FINAL_NETLIST ?= $(PLACED_DIR)/6_final.v
 SIGNOFF_JOBS  ?= 8
-SIGNOFF_STEPS := tables signoff-run eco-signoff-run eco-eq fourstate final-scan-shift macro-registers \
-                 final-targets eco-budget frozen-layout
+SIGNOFF_STEPS := tables signoff-run eco-signoff-run meco-signoff-run eco-eq meco-eq fourstate \
+                 final-scan-shift meco-scan-shift macro-registers final-targets eco-clocks meco-clocks \
+                 eco-budget frozen-layout
 
-.PHONY: signoff-signoff-run signoff-eco-signoff-run signoff-eco-eq signoff-tables signoff-fourstate \
+.PHONY: signoff-signoff-run signoff-eco-signoff-run signoff-meco-signoff-run signoff-eco-eq signoff-meco-eq \
+        signoff-tables signoff-fourstate signoff-meco-scan-shift signoff-eco-clocks signoff-meco-clocks \
         signoff-final-scan-shift signoff-macro-registers signoff-final-targets \
         signoff-eco-budget signoff-frozen-layout
 signoff-tables: test-tables
@@ -218,6 +232,20 @@ signoff-macro-registers: test-macro-registers
 signoff-eco-budget: eco-budget
 signoff-frozen-layout: frozen-layout
 signoff-eco-eq: eco-eq
+signoff-meco-eq: meco-eq
+
+signoff-meco-signoff-run:
+	$(MAKE) synth-meco
+	signoff run $(SIGNOFF) -D variant=meco -j $(SIGNOFF_JOBS) --record
+
+signoff-meco-scan-shift:
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/results/ihp-sg13g2/lc3e/meco/6_final.v
+
+signoff-eco-clocks:
+	$(MAKE) variant-clocks VARIANT=eco
+
+signoff-meco-clocks:
+	$(MAKE) variant-clocks VARIANT=meco
 
 signoff-signoff-run: $(SYNTH_NETLIST)
 	$(MAKE) gds clock-report corner-timing placed-timing picture unit-picture

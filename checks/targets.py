@@ -240,6 +240,8 @@ def main():
     parser.add_argument("--clock-table")
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--synth-summary", default="build/synth/summary.txt")
+    parser.add_argument("--clocks-only", action="store_true",
+                        help="only the clock rows, for a database made from the base by ECO")
     args = parser.parse_args()
 
     results = os.path.join(args.work, "results", PLATFORM)
@@ -255,6 +257,15 @@ def main():
                     + sorted(glob.glob(os.path.join(srams, "RM_IHPSG13_*.lef"))))
 
     table = Table()
+    if args.clocks_only:
+        if not os.path.isfile(args.final_def):
+            table.add("input", "-", "-", f"no file {args.final_def}", "readable", "UNPARSED")
+        else:
+            check_clocks(table, args)
+        table.show()
+        print(f"targets: {table.failed} of {len(table.rows)} rows missed" if table.failed
+              else f"targets: all {len(table.rows)} rows met")
+        return 1 if table.failed else 0
     try:
         for path in [args.final_def, args.placed_def, args.vars, args.floorplan_log, args.synth_summary] + args.lef:
             if not os.path.isfile(path):
