@@ -95,12 +95,22 @@ header bits 29:25            all packets                 compared with the testb
                                                          each case
 status word 1 bits 15:0,     status packets after a      not compared, because the frames dropped in a
 status word 3                link reset in the run       flush depend on timing
+status word 1 bit 17         status packets              compared with the discard flag of the case file or
+                                                         of the testbench's record, and required to be 0
+                                                         when ``LC3E_NO_DISCARD_FLAG`` is defined
 ===========================  ==========================  ==================================================
 
 Every header is also checked against the rules of section 5.1 of the
 interface: the sequence number, the channel bit of a status packet, a frame
 of 20 to 400 bytes, bits 11:8 of a status header at 0, and a byte count that
 equals the data beats and the ``tkeep`` of the last one.
+
+The release 2.0 function of the base and 120 MHz databases is built with
+``LC3E_NO_DISCARD_FLAG`` (``design.json``), and the ``meco`` function without
+it (``design_meco.json``). Both list the same testbench and runs. With the
+define, the testbench clears bit 17 of status word 1 in every expected
+packet and also fails any status packet on ``m_axis`` whose word 1 has that
+bit set. Without it, the discard flag is compared like every other bit.
 
 1.4 Resets
 ----------
@@ -206,20 +216,22 @@ Each case is a pair of files written by the reference model: ``stream_in.hex``
 with one input beat a line and ``stream_out.hex`` with the expected output
 beats. Both end with a line of F digits, and a file without it, or with a bad
 control digit, fails the run. ``boot`` starts from power-on and every other
-case except ``recovery`` from the state that ``boot`` leaves, with budgets of
-100 bytes. Before such a case the testbench sends budget packets of 100
-bytes when an earlier case left other budgets. ``recovery`` is the host
-sequence after a core reset: a one-beat PCM packet, the commit and two
-frames.
+case except ``recovery`` and ``reset_discard`` from the state that ``boot``
+leaves, with budgets of 100 bytes. Before such a case the testbench sends
+budget packets of 100 bytes when an earlier case left other budgets.
+``recovery`` is the host sequence after a core reset: a one-beat PCM packet,
+the commit and two frames. ``reset_discard`` also starts after a core reset.
+The model writes no case that starts a discard after its last status
+packet, so every case leaves the discard flag clear for the next one.
 
 2.2 Built packets
 -----------------
 
 The testbench builds the packets of the following table itself. The status
 it expects for each of them follows section 5.3 of the interface from its
-own record of the commit, the budgets, the dropped frames and the coded
-frames, which it takes from the last status packet of each case and clears
-at a core reset.
+own record of the commit, the budgets, the dropped frames, the coded
+frames and the discard flag, which it takes from the last status packet of
+each case and clears at a core reset.
 
 =================================  ======================================================
 Packet                             Expected answer
@@ -233,7 +245,9 @@ the header
 one-beat table load with a count   status with code 0x03, no table word written
 of 250 (header word 0x000000FA)
 operation 7                        status with code 0x01
-PCM frame of 100 or 481 beats      no frame, one more frame counted as dropped
+PCM frame of 100 beats             no frame, one more frame counted as dropped
+PCM frame of 481 beats             no frame, one more frame counted as dropped, and
+                                   discard flag 1 in the next status
 one-beat PCM packet                discarded after a core reset
 rest of a PCM frame after a core   discarded through its TLAST
 reset
@@ -285,11 +299,16 @@ Plusargs                       Sequence and checks                              
                                traffic, a status packet held for 2,000 ``clk_link`` cycles by
                                ``m_axis_tready``, then ``workload``.
 ``+test=malformed +seed=8``    Built wrong-length frames and bad packets of section 2.2 with their       R13, R19,
-                               status, the ``malformed`` case, then a core reset in a PCM frame after    resynchronization
-                               which the host ends the frame instead of sending the one-beat packet.
+                               status, the ``malformed`` case, then a core reset in a PCM frame after    resynchronization,
+                               which the host ends the frame instead of sending the one-beat packet.     discard flag
                                Each late-payload budget follows four one-beat table loads, so the
                                input buffer holds only words that read as a valid budget while the
-                               payload is awaited.
+                               payload is awaited. Between the two, the discard flag cases:
+                               ``discard``, ``two_discards``, ``discard_race`` twice (first as
+                               written, then with ``m_axis`` drained before each configuration
+                               packet so that its status is written at once), and a 481-beat frame
+                               followed by a core reset and ``reset_discard``, whose status packets
+                               must give flag 0.
 =============================  ========================================================================  ===============
 
 The checks of section 1.4 act at every reset of every run.
@@ -344,6 +363,9 @@ the PDK's primitive file beside its cell file:
        $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v
    obj_dir/lc3e_tb +test=workload +period_ns=8.680
 
+Add ``-DLC3E_NO_DISCARD_FLAG`` to build the release 2.0 function, as
+``design.json`` does.
+
 6 Checks seen failing
 =====================
 
@@ -384,7 +406,30 @@ channel frame count one too high               ``statistics status gives a chann
 frame header with a cycle count of 0           ``frame header 00a00000 gives a channel frame of 0 cycles``
 budget of channel 1 taken from a stale input   ``packet 17 on m_axis differs from bench packet 12``, with budget
 buffer entry while the payload is awaited      250 in place of 100 in status word 2
+release 2.0 RTL under the testbench without    ``packet 5 on m_axis differs from bench packet 0``, word 1
+``LC3E_NO_DISCARD_FLAG``                       ``01010002`` in place of ``01030002``, then the same in the
+                                               ``malformed``, ``discard``, ``two_discards`` and ``discard_race``
+                                               cases until the run stopped after 10 failures
+``meco`` RTL under the testbench with          ``status word 1 01030002 has the discard flag set``
+``LC3E_NO_DISCARD_FLAG``
+flag also set by a beat that carries TLAST,    ``packet 24 on m_axis differs from workload packet 19`` in the
+so by the 480th beat of every frame            ``workload`` run, and nine more runs failed
+flag not set by a TUSER 1 beat in a PCM frame  ``packet 46 on m_axis differs from discard_race packet 3``
+flag not set by a 480th beat without TLAST     ``packet 5 on m_axis differs from bench packet 0``
+flag not set by the discard after a malformed  ``packet 25 on m_axis differs from malformed packet 6``
+configuration packet
+flag kept over a core reset                    ``packet 85 on m_axis differs from reset_discard packet 0``, and
+                                               ``packet 10 on m_axis differs from recovery packet 0`` in the
+                                               ``core_reset`` run
+flag cleared at the write of status word 0     ``packet 5 on m_axis differs from bench packet 0``
+flag set in a PCM frame in a cycle in which    ``packet 22 on m_axis differs from workload packet 19`` in the
+no beat leaves the input buffer                ``link_reset`` run
 =============================================  ==================================================================
+
+The two runs against the wrong function were built with the define seen
+only by the RTL or only by the testbench. The flag rows were each made by
+one change to the flag register of a copy of ``rtl/stream_in.sv``, and all
+twelve runs were repeated on each.
 
 7 Mutants without an effect at the ports
 ========================================
@@ -420,3 +465,12 @@ core-side clear                 of the banks takes their data only in the third 
                                 ``res_valid``, which follows the commands exactly as before. Only the clock
                                 power of the lane array changes.
 ==============================  ==============================================================================
+
+A mutant of the discard flag made by hand in a copy of ``rtl/stream_in.sv``,
+which gives the clear at the write of status word 1 priority over the set,
+also passed all twelve runs. The set needs the input in its PCM or push
+state and the clear needs it in its status state, so the two never fall in
+the same cycle and the priority cannot be seen. ``discard_race`` still
+places the malformed beat 2 to 9 beats after a configuration packet,
+because the interface only promises that such a discard is reported in the
+next status packet.

@@ -81,6 +81,16 @@ def frame(signal0, signal1):
     return packets.pcm_frame(signal0, signal1)
 
 
+# beat number at (1-based) of a PCM packet carries TUSER 1
+def other_tuser(beats, at):
+    tuser, tlast, tdata = beats[at - 1]
+    return beats[:at - 1] + [(1, tlast, tdata)] + beats[at:]
+
+
+def short_pcm(beats, last_at=None):
+    return packets.pcm_frame(tone(500.0, 5000, 0), tone(600.0, 5000, 0), beats=beats, last_at=last_at)
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -203,6 +213,63 @@ def malformed(image):
         "frames and a statistics request."
 
 
+def discard(image):
+    beats = case_start(100, 100)
+    beats += short_pcm(481, last_at=481)
+    beats += packets.budget(0, 100)
+    beats += other_tuser(short_pcm(240), 240)
+    budget = packets.budget(1, 100)
+    beats += [budget[0], (0, 1, budget[1][2])]
+    beats += packets.statistics()
+    return beats, "table commit, budgets 100 and 100, a 481-beat PCM frame without TLAST on " \
+        "beat 480 (dropped, discard through beat 481), a budget packet (discard flag 1), a " \
+        "240-beat PCM frame whose last beat carries TUSER 1 and TLAST (dropped, no discard), " \
+        "a budget packet whose payload carries TUSER 0 and TLAST (code 0x03, no discard, " \
+        "discard flag 0) and a statistics request (discard flag 0)."
+
+
+def two_discards(image):
+    beats = case_start(100, 100)
+    beats += short_pcm(481, last_at=481)
+    beats += other_tuser(short_pcm(300), 120)
+    beats += packets.statistics()
+    beats += packets.statistics()
+    return beats, "table commit, budgets 100 and 100, a 481-beat PCM frame without TLAST on " \
+        "beat 480 and a 300-beat PCM packet whose beat 120 carries TUSER 1 (both dropped, " \
+        "each discarded through its TLAST), then two statistics requests. The first status " \
+        "gives two dropped frames and discard flag 1, the second discard flag 0."
+
+
+def discard_race(image):
+    beats = case_start(100, 100)
+    for answer in (packets.budget(0, 100), packets.statistics()):
+        for before in range(1, 9):
+            beats += other_tuser(short_pcm(before + 2), before + 1)
+            beats += answer
+    beats += packets.config(packets.OP_BUDGET, 0, 0, [100, 100])
+    beats += packets.statistics()
+    return beats, "table commit, budgets 100 and 100, then sixteen PCM packets, each sent " \
+        "right after the last beat of a configuration packet while its status is written. " \
+        "Beat 2 to 9 of the packet carries TUSER 1 without TLAST, so its discard starts 2 to " \
+        "9 beats after that configuration packet. The first eight packets follow budget " \
+        "packets (4-word status) and the last eight statistics requests (7-word status), " \
+        "and each is reported by the next status (one dropped frame, discard flag 1). Then " \
+        "a budget packet with count 2 right after the last status (code 0x02 and discard " \
+        "flag 0, discarded through its TLAST) and a statistics request (discard flag 1)."
+
+
+def reset_discard(image):
+    beats = packets.resync() + packets.budget(0, 100)
+    beats += short_pcm(481, last_at=481)
+    beats += other_tuser(short_pcm(200), 100)
+    beats += packets.commit()
+    return beats, "what follows a core reset that came after a discard: the one-beat PCM " \
+        "packet, a budget packet (discard flag 0), a 481-beat PCM frame without TLAST on " \
+        "beat 480 and a 200-beat PCM packet whose beat 100 carries TUSER 1, both discarded " \
+        "whole before the commit, and the table commit (discard flag 0). Tables are those " \
+        "of boot."
+
+
 CASES = {
     "boot": boot,
     "workload": workload,
@@ -213,7 +280,14 @@ CASES = {
     "pitched": pitched,
     "recovery": recovery,
     "malformed": malformed,
+    "discard": discard,
+    "two_discards": two_discards,
+    "discard_race": discard_race,
+    "reset_discard": reset_discard,
 }
+
+# cases that start after a core reset that follows boot
+AFTER_CORE_RESET = ("recovery", "reset_discard")
 
 
 # ============================================================================
@@ -222,7 +296,7 @@ CASES = {
 
 def expected(name, beats, image):
     encoder = lc3e_model.Encoder()
-    if name == "recovery":
+    if name in AFTER_CORE_RESET:
         for memory in packets.TABLE_MEMORIES:
             encoder.mem.words[memory] = list(image.words[memory])
         encoder.core_reset()
@@ -238,8 +312,9 @@ def expected(name, beats, image):
 def describe_packet(beats):
     head = beats[0][3]
     if beats[0][0]:
-        return "status  seq %2d  op %d  code 0x%02X  %d words" % (
-            (head >> 25) & 31, (head >> 12) & 15, head & 0xFF, len(beats) - 1)
+        flag = "  discard flag" if (beats[2][3] >> packets.DISCARD_FLAG_BIT) & 1 else ""
+        return "status  seq %2d  op %d  code 0x%02X  %d words%s" % (
+            (head >> 25) & 31, (head >> 12) & 15, head & 0xFF, len(beats) - 1, flag)
     return "frame   seq %2d  channel %d  %3d bytes" % ((head >> 25) & 31, (head >> 30) & 1, (head >> 16) & 511)
 
 
@@ -279,8 +354,11 @@ def main():
     for name in args.cases:
         beats, description = CASES[name](image)
         encoder = expected(name, beats, image)
+        if encoder.discard_flag:
+            raise ValueError("case %s ends with the discard flag set, which the testbench "
+                             "does not carry into the next case" % name)
         write_case(args.out, name, description, beats, encoder)
-        print("%-10s %6d beats in, %4d packets out" % (name, len(beats), len(encoder.output)))
+        print("%-13s %6d beats in, %4d packets out" % (name, len(beats), len(encoder.output)))
 
 
 if __name__ == "__main__":

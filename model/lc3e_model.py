@@ -67,6 +67,7 @@ class Encoder:
         self.coded = 0
         self.status_slot = 0
         self.discarding = True
+        self.discard_flag = False
         self.packet = []
 
     def link_reset(self):
@@ -93,9 +94,13 @@ class Encoder:
         else:
             self.config_beat()
 
-    def finish(self, discard):
+    # A discard that a malformed beat starts sets the flag of status word 1,
+    # and one that discards a PCM frame before the commit does not.
+    def finish(self, discard, malformed=True):
         self.packet = []
         self.discarding = discard
+        if discard and malformed:
+            self.discard_flag = True
 
     # ------------------------------------------------------------------------
     # PCM
@@ -108,7 +113,7 @@ class Encoder:
             if tlast:
                 self.finish(False)
             elif index == 0:
-                self.finish(True)
+                self.finish(True, malformed=False)
             return
         if index == 0:
             self.frame_budgets = list(self.budgets)
@@ -243,7 +248,8 @@ class Encoder:
         head = self.packet[0][2]
         words = [
             head,
-            (code << 24) | (int(self.committed) << 16) | min(self.dropped, 0xFFFF),
+            (code << 24) | (int(self.discard_flag) << packets.DISCARD_FLAG_BIT) | (int(self.committed) << 16)
+            | min(self.dropped, 0xFFFF),
             (self.budgets[1] << 16) | self.budgets[0],
             self.coded & 0xFFFF,
         ]
@@ -257,6 +263,7 @@ class Encoder:
         self.emit(packets.status_packet(self.sequence["status"], words, (head >> 28) & 15, code))
         self.sequence["status"] += 1
         self.dropped = 0
+        self.discard_flag = False
 
     def emit(self, beats):
         self.output.append(beats)

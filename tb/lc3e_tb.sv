@@ -35,6 +35,9 @@ module lc3e_tb;
     localparam int MATCHED  = 2;
     localparam int LOST     = 3;
 
+    // status word 1
+    localparam int DISCARD_FLAG_BIT = 17;
+
     // configuration operations
     localparam logic [3:0] OP_LOAD   = 4'd0;
     localparam logic [3:0] OP_BUDGET = 4'd1;
@@ -272,7 +275,14 @@ module lc3e_tb;
         return exp_first.size() - 1;
     endfunction
 
+    // The release 2.0 function has no discard flag, so bit 17 of status
+    // word 1 must be 0 there whatever the case file gives.
     function automatic void add_expected_beat(int entry, logic [39:0] beat);
+`ifdef LC3E_NO_DISCARD_FLAG
+        if (exp_length[entry] == 2 && exp_beats[exp_first[entry]][37]) begin
+            beat[DISCARD_FLAG_BIT] = 1'b0;
+        end
+`endif
         exp_beats.push_back(beat);
         exp_length[entry] = exp_length[entry] + 1;
     endfunction
@@ -456,6 +466,7 @@ module lc3e_tb;
     int       state_budget [2];
     int       state_dropped;
     int       state_coded;
+    bit       state_discard;
 
     function automatic void state_after_reset();
         state_committed = 1'b0;
@@ -463,10 +474,12 @@ module lc3e_tb;
         state_budget[1] = 100;
         state_dropped = 0;
         state_coded = 0;
+        state_discard = 1'b0;
     endfunction
 
-    // state after a case, from its last expected status packet and the
-    // frames sent after it
+    // State after a case, from its last expected status packet and the
+    // frames sent after it. The model writes no case that starts a discard
+    // after its last status packet, so the discard flag is clear.
     function automatic void state_after_case(int case_index);
         int last_status;
         int frames_after;
@@ -484,6 +497,7 @@ module lc3e_tb;
         state_budget[1] = int'(exp_beats[exp_first[last_status] + 3][24:16]);
         state_coded = int'(exp_beats[exp_first[last_status] + 4][15:0]);
         state_dropped = 0;
+        state_discard = 1'b0;
         frames_after = 0;
         if (exp_source[last_status] >= 0) begin
             for (int packet = exp_source[last_status] + 1; packet < pkt_first.size(); packet++) begin
@@ -533,7 +547,8 @@ module lc3e_tb;
         entry = add_entry(-1, packet);
         add_expected_beat(entry, {4'b0010, 4'hF, 1'b1, 1'b0, 5'd0, 9'(4 * words), operation, 4'h0, 8'(code)});
         add_expected_beat(entry, {4'b0010, 4'hF, header});
-        add_expected_beat(entry, {4'b0010, 4'hF, 8'(code), 7'd0, state_committed, 16'(state_dropped)});
+        add_expected_beat(entry, {4'b0010, 4'hF, 8'(code), 6'd0, state_discard, state_committed,
+                                  16'(state_dropped)});
         add_expected_beat(entry, {4'b0010, 4'hF, 7'd0, 9'(state_budget[1]), 7'd0, 9'(state_budget[0])});
         add_expected_beat(entry, {4'b0010, 4'hF, 16'd0, 16'(state_coded)});
         for (int index = 4; index < words; index++) begin
@@ -541,6 +556,7 @@ module lc3e_tb;
         end
         set_last_beat(entry);
         state_dropped = 0;
+        state_discard = 1'b0;
         return packet;
     endfunction
 
@@ -1082,6 +1098,11 @@ module lc3e_tb;
             if (obs_beats.size() > 1 && obs_beats[0][37] != m_axis_tuser) begin
                 fail("m_axis_tuser changed inside a packet");
             end
+`ifdef LC3E_NO_DISCARD_FLAG
+            if (obs_beats.size() == 3 && obs_beats[0][37] && m_axis_tdata[DISCARD_FLAG_BIT]) begin
+                fail($sformatf("status word 1 %h has the discard flag set", m_axis_tdata));
+            end
+`endif
             if (m_axis_tlast) begin
                 if (obs_beats.size() < 2) begin
                     fail("m_axis packet with a header only");
@@ -1254,6 +1275,26 @@ module lc3e_tb;
         end
         load_case(name);
         play(case_first_packet, case_packet_count, limit_us);
+        state_after_case(case_names.size() - 1);
+    endtask
+
+    // The case again with m_axis drained before each configuration packet,
+    // so that its status is written at once while the next packet arrives.
+    task automatic play_case_drained(string name, real limit_us);
+        real deadline;
+        restore_budgets();
+        load_case(name);
+        for (int packet = case_first_packet; packet < case_first_packet + case_packet_count; packet++) begin
+            deadline = $realtime + limit_us * 1000.0;
+            while (!is_pcm(packet) && exp_next < pkt_entry_first[packet] && $realtime < deadline) begin
+                @(negedge clk_link);
+            end
+            if (!is_pcm(packet) && exp_next < pkt_entry_first[packet]) begin
+                fail($sformatf("%s did not appear on m_axis within %0.1f us", entry_name(exp_next), limit_us));
+            end
+            send_packets(packet, 1);
+        end
+        wait_outputs(limit_us);
         state_after_case(case_names.size() - 1);
     endtask
 
@@ -1706,6 +1747,7 @@ module lc3e_tb;
         play(packet, 1, 50.0);
         packet = bench_pcm(481, 1'b1);
         state_dropped++;
+        state_discard = 1'b1;
         play(packet, 1, 50.0);
         packet = bench_config(header_word(4'd7, 2'd0, 0, 0), 0, 32'd0, 1'b1, 1);
         play(packet, 1, 50.0);
@@ -1733,8 +1775,19 @@ module lc3e_tb;
         packet = bench_config(header_word(OP_STATS, 2'd0, 0, 0), 0, 32'd0, 1'b1, 0);
         play(packet, 1, 50.0);
 
-        // the model's case of malformed input
+        // the model's cases of malformed input and of the discard flag
         play_case("malformed", 3000.0);
+        play_case("discard", 500.0);
+        play_case("two_discards", 500.0);
+        play_case("discard_race", 500.0);
+        play_case_drained("discard_race", 100.0);
+
+        // a discard whose flag no status reports before a core reset
+        packet = bench_pcm(481, 1'b1);
+        send_packets(packet, 1);
+        wait_core(50);
+        note("core reset after a discard");
+        recover_after_core_reset(core_reset_cycles(), "reset_discard", 1'b0);
 
         // Core reset in a PCM frame, after which the host ends the frame it
         // was in instead of sending the one-beat packet. The rest of the
