@@ -2,8 +2,9 @@
 # eq.mk : eqcheck of a netlist against the RTL
 # ============================================================================
 
-EQ_DIR  ?= $(BUILD)/eq
-NETLIST ?= $(PLACED_NETLIST)
+EQ_DIR   ?= $(BUILD)/eq
+NETLIST  ?= $(PLACED_NETLIST)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
 
 # The placed database is written out as a netlist for the check.
 $(PLACED_NETLIST): $(PLACED_ODB)
@@ -31,7 +32,7 @@ eq-run: $(SYNTH_NETLIST) $(NETLIST)
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eq_ports.py $(NETLIST) $(EQ_DIR)/in/net.v lc3e $(EQ_REMOVED_PORTS)
 	cp $(SYNTH_LIBS) $(EQ_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	n=0; for hints in $(EQ_HINTS); do cp -r $$hints $(EQ_DIR)/in/hints$$n; n=$$((n + 1)); done
 	@# An x, undriven net or full case in the RTL may take any value in the netlist.
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found; then \
 	    echo "eq: the RTL leaves values open, golden_x is dont_care:"; \
@@ -49,7 +50,7 @@ eq-run: $(SYNTH_NETLIST) $(NETLIST)
 	  echo "clock: ['clk_core', 'clk_link']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: [$$(n=0; for hints in $(EQ_HINTS); do printf "%s'in/hints$$n'" "$$( [ $$n -gt 0 ] && echo ', ')"; n=$$((n + 1)); done)]"; \
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 900"; \
 	  echo "report_json: 'report.json'"; \
@@ -68,12 +69,14 @@ eco-eq:
 	  $(MAKE) --no-print-directory eq-run NETLIST=$$netlist EQ_DIR=$(BUILD)/eq-$$(basename $$netlist .v) || exit 1; \
 	done
 
-# The metal-only change's netlist against the patched RTL
+# The metal-only change's netlist against the patched RTL. The hints are
+# those of the base synthesis, from which the layout's netlist comes, and
+# of the patched RTL's own.
 MECO_NETLIST ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/meco/6_final.v
 
 .PHONY: meco-eq
 meco-eq: meco-rtl
 	@test -s $(MECO_NETLIST) || { echo "meco-eq: no netlist $(MECO_NETLIST)"; exit 1; }
 	$(MAKE) --no-print-directory eq-run NETLIST=$(MECO_NETLIST) EQ_DIR=$(BUILD)/eq-meco \
-	  SYNTH_DIR=$(BUILD)/synth_meco RTL_FILES='$(MECO_RTL_FILES)'
+	  SYNTH_DIR=$(BUILD)/synth_meco RTL_FILES='$(MECO_RTL_FILES)' EQ_HINTS='$(BUILD)/synth/stages $(BUILD)/synth_meco/stages'
 
