@@ -293,29 +293,34 @@ proc flop {point inputs} {
 # Logic
 # ============================================================================
 
-lassign $state_q state_q0 state_q1 state_q2
+lassign $state_d state_d0 state_d1 state_d2
 lassign $word_d word_d0 word_d1 word_d2
+
+# Register outputs are read from clones of their registers, whose Q_N is a
+# pin of its own, because the registers' own outputs may run on Metal4.
+set state_n0 [new_net eco_flag_state0_n]
+set state_n1 [new_net eco_flag_state1_n]
+set state_n2 [new_net eco_flag_state2_n]
+flop $state_point [list D $state_d0 Q_N $state_n0]
+flop $state_point [list D $state_d1 Q_N $state_n1]
+flop $state_point [list D $state_d2 Q_N $state_n2]
 
 # leaving: the state is S_PCM or S_PUSH, registered, so that the flag is
 # set in the cycle after S_DISCARD is entered from either
 set leaving_next [new_net eco_flag_leaving_next]
 set leaving_n [new_net eco_flag_leaving_n]
-set leaving [new_net eco_flag_leaving]
-gate mux2 $state_point [list S $state_q0 A0 $state_q1] [list X $leaving_next]
+gate mux2 $state_point [list S $state_n1 A0 $state_n0] [list X $leaving_next]
 flop $state_point [list D $leaving_next Q_N $leaving_n]
-gate inv $state_point [list A $leaving_n] [list Y $leaving]
 
 # set_n: low in S_DISCARD entered from S_PCM or S_PUSH
-set state_low [new_net eco_flag_state_low]
-set state_zero [new_net eco_flag_state_zero]
+set state_low_zero [new_net eco_flag_state_low_zero]
+set state_not_zero [new_net eco_flag_state_not_zero]
 set set_n [new_net eco_flag_set_n]
-gate or2 $state_point [list A $state_q0 B $state_q1] [list X $state_low]
-gate nor2 $state_point [list A $state_low B $state_q2] [list Y $state_zero]
-gate nand2 $state_point [list A $leaving B $state_zero] [list Y $set_n]
+gate and2 $state_point [list A $state_n0 B $state_n1] [list X $state_low_zero]
+gate nand2 $state_point [list A $state_low_zero B $state_n2] [list Y $state_not_zero]
+gate or2 $state_point [list A $leaving_n B $state_not_zero] [list X $set_n]
 
-# clear: word count from 1 to 2, the write of status word 1. The count's
-# bit 0 is read from a clone of its register, because the register's own
-# output runs on Metal4.
+# clear: word count from 1 to 2, the write of status word 1
 set word_copy_n [new_net eco_flag_word0_n]
 set clear_low [new_net eco_flag_clear_low]
 set clear_high_n [new_net eco_flag_clear_high_n]
@@ -349,6 +354,23 @@ dict for {name master} $used {
 # Routing of the changed nets
 # ============================================================================
 
+proc wire_layers_above {wire top} {
+  set limit [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+  set layers {}
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+    if {[$layer getRoutingLevel] > $limit && [$layer getName] ni $layers} {
+      lappend layers [$layer getName]
+    }
+  }
+  odb::delete_dbWireShapeItr $iterator
+  odb::delete_dbShape $shape
+  return $layers
+}
+
 # A net that lost a pin is routed anew, since its wire still reaches that
 # pin. One that only gained pins keeps its wire, and the router adds the
 # branches, so that its wiring on the upper layers stays. Tie nets that
@@ -365,7 +387,17 @@ dict for {name net} $changed_nets {
     dict set route_nets $name $net
   }
   set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $cut_nets $name]} {
+    set upper [wire_layers_above $wire Metal3]
+    if {[llength $upper]} {
+      utl::error FLW 67 "discard_flag: $name gains a branch but has wire on [join $upper {, }], which the branch may not reach"
+    }
+  }
   if {$wire ne "NULL" && [dict exists $cut_nets $name]} {
+    set upper [wire_layers_above $wire Metal3]
+    if {[llength $upper]} {
+      utl::error FLW 68 "discard_flag: $name loses a pin but has wire on [join $upper {, }], which routing anew would change"
+    }
     odb::dbWire_destroy $wire
   }
 }

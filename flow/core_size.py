@@ -16,9 +16,10 @@ MARGIN_SITES = 42
 MARGIN_ROWS = 6
 MACROS = 15
 
-# Room for the spare cell groups that the floorplan adds (97 groups of
-# 194.1 um2 within 150 um of every row).
-SPARE_AREA = 19100.0
+# The spare cell groups came after the outline was frozen. The core takes
+# two rows of the margin for them, one at each edge, so the die stays and
+# the ring, which reaches 16.5 um out from the core, keeps 18.90 um.
+SPARE_ROWS = 2
 TIE_CELLS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 
 # Each flop is swapped for its scan twin after the floorplan, so the
@@ -100,7 +101,7 @@ def main():
                  f"expected {MACROS} macros and some cells")
 
     # whole sites across, whole rows up
-    core_area = (cells + scan_increase + ties + SPARE_AREA + macros) / UTILIZATION
+    core_area = (cells + scan_increase + ties + macros) / UTILIZATION
     sites = round(math.sqrt(core_area * ASPECT) / SITE)
     rows = round(sites * SITE / ASPECT / ROW)
     width = sites * SITE
@@ -108,13 +109,13 @@ def main():
     margin_x = MARGIN_SITES * SITE
     margin_y = MARGIN_ROWS * ROW
 
-    core = (margin_x, margin_y, margin_x + width, margin_y + height)
     die = (0.0, 0.0, width + 2 * margin_x, height + 2 * margin_y)
+    spare_y = SPARE_ROWS // 2 * ROW
+    core = (margin_x, margin_y - spare_y, margin_x + width, margin_y + height + spare_y)
     if args.report:
         print(f"cells {sum(n for m, n in counts.items() if sizes[m][1] == 'CORE')}, "
               f"{cells / 1e6:.3f} mm2, scan twins add {scan_increase / 1e6:.3f} mm2, "
               f"tie cells {sum(tie_loads.values())} add {ties / 1e6:.3f} mm2, "
-              f"spare cells {SPARE_AREA / 1e6:.3f} mm2, "
               f"macros {macros / 1e6:.3f} mm2", file=sys.stderr)
         print(f"core {core_area / 1e6:.3f} mm2 at {UTILIZATION:.0%}, {sites} sites x {rows} rows "
               f"({width:.2f} x {height:.2f} um, {width / height:.3f}:1)", file=sys.stderr)

@@ -104,7 +104,8 @@ proc span_is_free {x0 y0 x1 y1 blocked} {
   return 1
 }
 
-# Every fourth row is sampled and offered, which is 15 um apart.
+# Every fourth row is sampled and offered, which is 15 um apart. Row
+# points under a hard blockage hold no cell and need no group.
 set step [expr {round($spare_sample * $dbu)}]
 set samples {}
 set anchors {}
@@ -124,7 +125,9 @@ foreach item [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
   set y1 [$box yMax]
   set y [expr {($y0 + $y1) / 2.0 / $dbu}]
   for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
-    lappend samples [list [expr {$x / double($dbu)}] $y]
+    if {[span_is_free $x $y0 [expr {$x + 1}] $y1 $blocked]} {
+      lappend samples [list [expr {$x / double($dbu)}] $y]
+    }
     set start [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
     set end [expr {$start + $group_width}]
     if {$end <= [$box xMax] && [span_is_free $start $y0 $end $y1 $blocked]} {
