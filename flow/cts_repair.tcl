@@ -26,6 +26,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 report_worst_slack -min -digits 3
 
+# Test controls. Case analysis holds scan_en and test_mode in both modes,
+# so their nets carry no slew there and no repair sees them; sign-off still
+# holds their pins to the transition limit. They are repaired with the
+# holds lifted, and 20 % to spare for the scaled parasitics of sign-off.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
 # back to func, which the step writes out
 set ::SIGNOFF_MODE func
 source $::env(POST_CTS_SDC)
