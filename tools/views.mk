@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD            ?= build
-VIEWS_VARIANTS   ?= base eco
+VIEWS_VARIANTS   ?= base eco meco
 VIEWS_DIR         = $(abspath $(BUILD))/views
 VIEWS_RESULTS     = $(abspath $(BUILD))/flow/results/ihp-sg13g2/lc3e
 VIEWS_SCRIPTS     = $(PNR_ROOT)/tools/views
@@ -13,6 +13,7 @@ VIEWS_MODES       = func shift
 VIEWS_THREADS    ?= 4
 VIEWS_PERIOD_base = 8.680
 VIEWS_PERIOD_eco  = 8.333
+VIEWS_PERIOD_meco = 8.333
 VIEWS_TECH_LEF    = $(firstword $(PNR_LEFS))
 
 VIEWS_FILES = lc3e.gds lc3e.lef lc3e.v lc3e_pg.v README.txt \
@@ -88,7 +89,7 @@ VIEWS_CHECKER ?= openroad
 views-check: views
 	@for variant in $(VIEWS_VARIANTS); do \
 	  dir=$(VIEWS_DIR)/$$variant; mkdir -p $$dir/check; \
-	  period=$$(case $$variant in eco) echo $(VIEWS_PERIOD_eco);; *) echo $(VIEWS_PERIOD_base);; esac); \
+	  period=$$(case $$variant in base) echo $(VIEWS_PERIOD_base);; *) echo $(VIEWS_PERIOD_eco);; esac); \
 	  for corner in $(VIEWS_CORNERS); do \
 	    log=$$dir/check/$$corner.log; \
 	    CHECK_TECH_LEF=$(VIEWS_TECH_LEF) CHECK_LEF=$$dir/lc3e.lef CHECK_LIB=$$dir/lc3e_$$corner.lib \
