@@ -24,7 +24,11 @@ section and its scripts, a picture of the placed units and the overflow
 of the first global route. The reader worked the bands and pin pitches,
 the lane region's area, the port budgets at both periods, the clock entry
 points, the passages between the macros and the ECO, and showed R21 to
-R26. The plan and the specification were changed as the table states. Each row names the testbench run (``+test=NAME``), the
+R26. The discard flag of release 3.0 and the plan of its metal-only change
+were read in the same way against the requirements and the changed
+interface section. The reader worked the discard against the configuration
+header, the status write, core and link resets and scan shift, and showed
+R27 to R35. The plan and the specification were changed as the table states. Each row names the testbench run (``+test=NAME``), the
 check or the flow run that covers it.
 
 The findings are listed in the following table.
@@ -133,4 +137,39 @@ R26    Stated figures disagreed with the scripts:  minor     The specification n
        0.32 um short of the edge, the buffers                east edge, 161.65 um between the buffers and
        161.65 um apart and the west scan group's             the scan group's place as the script sets it.
        centre.
+R27    The flag equations read D pins as next      none      The registers are clocked from leaves of        ``discard_flag.tcl`` clock
+       values. A clock gate on the state or word-            clk_core with no gate in the 120 MHz netlist,   check; sign-off equiv on meco
+       count register would make D(count) = Q + 1            so each D pin is the next value. The script
+       in a stall, and bit 17 of a frame word                stops on any other clock.
+       would be corrupted.
+R28    The frozen check named only the layers      minor     Frozen layers are Via3 and up, with             sign-off frozen on meco; the
+       kept, and the masks made again were not               base_layers for cells, fillers and base         script's per-layer comparison
+       listed.                                               layers. The record lists the masks made again:
+                                                             Metal1, Via1, Metal2, Via2, Metal3.
+R29    Equivalence has no pairing for a spare      moderate  The RTL patch registers exactly the gates'      sign-off equiv on meco; ``make
+       flip-flop at the top level against the                terms (leaving, set, clear), and the spare      meco-eq``
+       flag register inside ``stream_in``, and               clones are plain copies, which equivalence
+       differs in unreachable states unless the              merges.
+       RTL computes the flag as the gates do.
+R30    Nets that gain a branch were routed whole,  moderate  Such nets keep their wiring and get a branch;   the script's layer check (run
+       so their Metal4 and Metal5 wiring moved, a            registers are read through clones whose Q_N is  63); sign-off frozen on meco
+       change outside Metal1 to Metal3.                      a new pin; the script stops if a changed net
+                                                             has wiring above Metal3.
+R31    No timing budget was given for the new      moderate  Set is taken from clones one cycle late, and    sign-off slack on meco;
+       paths at 8.333 ns, which start from late D            each gate uses the spare nearest the registers  runs/r19
+       nets and cross groups up to 260 um apart.             it reads. Slack before and after is in the
+                                                             record.
+R32    A count-0 header without TLAST was named    moderate  Interface section 4.5 lists it as malformed     not covered by a case (listed
+       neither code 0x03 nor malformed.                      (code 0x03).                                    in the verification plan)
+R33    The interface said the flag reports         minor     Section 5.3 now says that the flag reports      ``discard_race`` and
+       packets that got no status packet, but a              discarded beats of both kinds.                  ``two_discards`` cases
+       malformed configuration packet gets its
+       own status and the flag also reports its
+       discard.
+R34    A PCM frame before the commit with a        minor     Section 5.3: such a frame is discarded whole    ``reset_discard`` case
+       malformed beat was open.                              and leaves the flag unchanged.
+R35    The flag was first added under a define in  minor     ``stream_in`` is as frozen;                     base synthesis byte-identical
+       the frozen ``stream_in``, against the rule            ``eco/discard_flag.patch`` is applied to a      to the frozen netlist; ``make
+       that an ECO's RTL change is a patch                   copy by ``make meco-rtl``.                      meco-rtl``
+       applied to a copy.
 =====  ==========================================  ========  ==============================================  ==============================

@@ -254,9 +254,10 @@ half arrived is not written.
 -------------------------------
 
 A beat is malformed when it cannot belong to the packet in progress: a
-configuration header with code 0x01 or 0x02 and no TLAST, the last payload
-word of a configuration packet without TLAST, a beat with the other TUSER
-inside a packet, or the 480th beat of a PCM frame without TLAST. After a
+configuration header with code 0x01 or 0x02 and no TLAST, a header of count
+0 without TLAST (code 0x03), the last payload word of a configuration
+packet without TLAST, a beat with the other TUSER inside a packet, or the
+480th beat of a PCM frame without TLAST. After a
 malformed beat the input discards beats up to and including the next TLAST
 and then reads the next beat as the first of a packet. A malformed beat that
 itself carries TLAST ends its own discard. The discard flag of status word 1
@@ -369,8 +370,10 @@ before the request and are counted in ``clk_core`` cycles.
 The discard flag in bit 17 of word 1 is 1 when the input has started at
 least one discard after a malformed beat (section 4.5) since word 1 of the
 previous status packet was written, and 0 otherwise. The firmware reads it
-to learn that the host sent a malformed packet that got no status packet of
-its own. The flag follows these rules:
+to learn that beats were discarded after a malformed beat. This covers a
+malformed PCM frame, which gets no status packet, and the beats that follow
+a malformed configuration packet, whose own status packet gives its result
+code. The flag follows these rules:
 
 - Writing word 1 of a status packet into the frame buffer clears the flag.
   A discard that starts after that write is reported in the next status
@@ -384,7 +387,9 @@ its own. The flag follows these rules:
 - A malformed beat that carries TLAST ends its own discard, starts none and
   leaves the flag unchanged.
 - The discard after a core reset and the PCM frames discarded before the
-  table commit do not set the flag. A core reset clears it.
+  table commit do not set the flag. A PCM frame before the commit is
+  discarded whole, whatever its beats, so even its malformed beats leave the
+  flag unchanged. A core reset clears the flag.
 - A link reset leaves the flag as it is. A status packet that a link reset
   drops takes the flag that it carried with it.
 

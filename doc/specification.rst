@@ -432,10 +432,14 @@ Cell                   Function            Count  Connection
 The groups are placed on the rows before the power grid
 (``flow/spares.tcl``): first on a hexagonal lattice whose pitch covers a
 radius of 150 um, then at the points that are still farthest from a group,
-until every sampled row point lies within 150 um of a group's centre.
-Instances are named ``spare_gNN_KIND_N`` (the flip-flop ``spare_gNN_dff``),
-numbered by row from the south-west. The core keeps room for them in its
-derivation (``flow/core_size.py``).
+until every sampled row point outside the hard blockages lies within 150 um
+of a group's centre. Instances are named ``spare_gNN_KIND_N`` (the
+flip-flop ``spare_gNN_dff``), numbered by row from the south-west. The base
+of release 3.0 holds 79 groups, 1,027 cells and 15,337 um2, which is 0.99 %
+of its counted cells, and the farthest row point lies 149.5 um from a group.
+The spare cells came after the outline was frozen, so the die stays and the
+core takes one row of the ring margin at its north and south edges
+(``flow/core_size.py``), which keeps the utilization at 57.33 %.
 
 12.2 Metal-only change
 ----------------------
@@ -446,25 +450,34 @@ moves no cell and changes no base layer (wells, implants, Activ, GatPoly,
 Cont), so antennas are repaired in metal, never with a diode. The steps are
 these:
 
-#. The logic is written in spare cells near the registers it joins, and
-   each pin is taken off its tie net or its old net and put on the new one.
-#. In a scratch session from the 120 MHz DEF, every other net is held as
-   fixed wiring, the metal fill is left out on the layers that the change
-   may use, and the changed nets are routed, globally and in detail, on
-   Metal2 and Metal3 only.
-#. The new wiring is joined to the patched database. Fill shapes on the
-   changed layers that come closer to a new wire than the fill's own
-   spacing are removed, and fill is drawn again on those layers where
-   shapes were removed.
+#. The logic is written in spare cells near the registers that it reads,
+   and each pin is taken off its tie net or its old net and put on the new
+   one.
+#. Every other net is held as it is. The metal fill on Metal1 to Metal3 is
+   lifted inside the box of the change, and the changed nets are routed,
+   globally and in detail, on Metal2 and Metal3. A net that gains a pin
+   keeps its wiring and gets a branch, and one that loses a pin is routed
+   anew. The script stops if such a net has wiring above Metal3, if an
+   antenna violation is left, or if any layer outside Metal1, Via1, Metal2,
+   Via2 and Metal3 has changed.
+#. Each lifted fill shape goes back unless it comes nearer a new wire than
+   the fill's own space on its layer, and fill is drawn again inside the
+   outlines of those that stay out.
 #. The script writes the ``meco`` variant of the flow, whose final report
    writes the database, DEF, netlist, parasitics and GDS.
 
-The discard flag (interface, section 5.3) takes one spare flip-flop and
-combinational spares for these equations, where ``D`` is the data input
-of a state or word-count register of ``stream_in`` and ``Q`` its output:
+The discard flag (interface, section 5.3) takes six spare flip-flops and
+eleven combinational spares. The registers of ``stream_in`` are read at
+their data inputs (``D``), whose wires lie on Metal2 and Metal3, and at
+their outputs only through clones: a spare flip-flop whose data input is
+the register's and whose Q_N output is a pin of its own, since the
+registers' outputs and the spare flip-flops' Q outputs, which drive the
+next flop of their scan chain, may run on Metal4. The equations are these:
 
-- set = ``state`` moves from ``S_PCM`` or ``S_PUSH`` to ``S_DISCARD``:
-  Q(state[1]) and not Q(state[0]) and D(state) = 0.
+- leaving = the state was ``S_PCM`` or ``S_PUSH`` in the cycle before, a
+  spare flip-flop loaded with Q(state[1]) and not Q(state[0]).
+- set = leaving and the state is ``S_DISCARD``, so the flag is set in the
+  cycle after the discard starts, which no status write can follow.
 - clear = status word 1 is written: Q(status_word[0]) and D(status_word)
   = 2.
 - flag_next = set or (flag and not clear).
@@ -473,7 +486,12 @@ of a state or word-count register of ``stream_in`` and ``Q`` its output:
   before the change and is written exactly when the word count moves from
   1 to 2.
 
-The frozen check keeps the cells, the fillers and every layer above Via2
-of the 120 MHz database, and the command's equivalence compares the
-changed netlist with the changed RTL, synthesized without the define.
+The patch of ``stream_in`` registers the same terms, so that the flag
+register and its helper have partners in the changed RTL, and the clones
+are copies of the registers that equivalence merges.
+
+The frozen check keeps the cells, the fillers and every layer from Via3
+up of the 120 MHz database, and the command's equivalence compares the
+changed netlist with the changed RTL, synthesized from the patched copy.
+The masks made again are Metal1, Via1, Metal2, Via2 and Metal3.
 
