@@ -156,7 +156,7 @@ R30    Nets that gain a branch were routed whole,  moderate  Such nets keep thei
        change outside Metal1 to Metal3.                      a new pin; the script stops if a changed net
                                                              has wiring above Metal3.
 R31    No timing budget was given for the new      moderate  Set is taken from clones one cycle late, and    sign-off slack on meco;
-       paths at 8.333 ns, which start from late D            each gate uses the spare nearest the registers  runs/r19
+       paths at 8.333 ns, which start from late D            each gate uses the spare nearest the registers  runs/r18_release3.rst
        nets and cross groups up to 260 um apart.             it reads. Slack before and after is in the
                                                              record.
 R32    A count-0 header without TLAST was named    moderate  Interface section 4.5 lists it as malformed     not covered by a case (listed

@@ -285,3 +285,24 @@ The delivered layout has the following open items:
   markers (M2.c1) inside the SRAMs.
 * The block leaves TopMetal2 and Activ under the kit's global densities,
   for the chip's fill (section 9).
+
+10 Spare cells and the metal-only change
+========================================
+
+The base carries 79 groups of spare cells, one group in a row, so that
+every row lies within 150 um of a group. Each group holds a scan
+flip-flop (``sg13g2_sdfrbp_1``, clocked by ``clk_core``, reset by the core
+reset and on a scan chain), NAND2, NOR2, AND2, OR2, AOI21, OAI21, MUX2, an
+inverter, a buffer and three low tie cells, 1,027 cells and 15,337 um2 in
+all (specification, section 12.1). Their inputs are tied low and their
+outputs are open. A later change uses them by taking pins off the tie
+nets and wiring them in metal, with the flip-flop read at its Q_N, since
+its Q drives the next flop of its chain.
+
+The ``meco`` database differs from the 120 MHz database only on Metal1,
+Via1, Metal2, Via2 and Metal3, which are the masks made again. It joins
+17 spare cells to give bit 17 of status word 1 the discard flag
+(interface, section 5.3). The base and the 120 MHz database give 0 there.
+A chip that takes the ``meco`` database takes its Metal1 to Metal3 masks,
+and every other mask of the 120 MHz database.
+

@@ -71,6 +71,19 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 52      75ddca1        sign-off, ECO     +0.406 (5)   0          +0.109       n/a       0 (3)     1.62        R16
 53      0bd5551        DRC, latch-up     n/a          n/a        n/a          n/a       0 (22)    n/a         R17
 54      75ddca1        DRC, extra rules  n/a          n/a        n/a          n/a       (23)      n/a         R17
+55      9762a6b        final, GDS        +0.510       0          +0.113       89        0         1.61        R18
+56      87cf8ca        sign-off, full    n/a          n/a        n/a          n/a       n/a       n/a         R18
+57      25d354b        sign-off, full    +0.702       0          +0.070       n/a       0 (3)     1.67        R18
+58      f330481        ECO, metal only   n/a          n/a        n/a          n/a       0         n/a         R18
+59      2dce8a3        final, GDS        +0.207       0          +0.110       125       0         1.67        R18
+60      2dce8a3        sign-off, meco    n/a          n/a        n/a          n/a       n/a       1.67        R18
+61      2dce8a3        sign-off, full    n/a          n/a        n/a          n/a       n/a       1.67        R18
+62      c9bc69c        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
+63      19ebca3        final, GDS        +0.515       0          +0.112       127       0         1.67        R18
+64      19ebca3        sign-off, full    +0.573       0          +0.103       n/a       0 (3)     1.67        R18
+65      19ebca3        sign-off, meco    passed (5)   0          passed       n/a       n/a       1.67        R18
+66      19ebca3        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
+67      19ebca3        DRC, density      n/a          n/a        n/a          n/a       (24)      n/a         R18
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -136,6 +149,15 @@ Notes to the table:
 23. As run 49, on the GDS of the ECO database (run 48, whose geometry is
     that of run 52): the same markers; the extra rules stopped unfinished
     after 5,898 s (R17).
+
+24. Density rules alone (the kit's runner, density only) on the meco GDS
+    of run 63: only TM2.c and AFil.g, the chip's global densities.
+
+Runs 55 to 67 were made on the frozen netlist of b105c1c, whose synthesis
+is byte-identical in every run, and the meco runs on the netlist of the
+patched copy of ``stream_in``. They were made on the working build of the
+commit named; no ``make signoff`` from a clean checkout was run for
+release 3.0.
 
 Runs 31 to 53 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run. Runs 51 and 52 are ``make signoff`` from a
