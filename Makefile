@@ -179,10 +179,13 @@ frozen-layout:
 # The kit's deck with its extra rules, once on a database, outside sign-off
 # (the variant by DRC_VARIANT, base or eco). Two parts run side by side:
 # the deck's rule tables with density (the kit's runner, extra rules off)
-# and the extra-rule deck without its latch-up rules, which run alone in
-# drc-latchup. Each part's exit status is in its folder, and the markers of
-# both are counted by rule; a part that fails or is missing fails the target.
+# and the extra-rule deck without its latch-up rules, tiled in windows of
+# the die, while the latch-up rules run alone in drc-latchup. DRC_PARTS
+# selects the parts. Each part's exit status is in its folder, and the
+# markers are counted by rule; a part that fails, finds a marker or is
+# missing fails the target.
 DRC_VARIANT ?= base
+DRC_PARTS   ?= tables extra
 DRC_DIR     ?= $(BUILD)/drc_extra/$(DRC_VARIANT)
 DRC_GDS     ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/$(DRC_VARIANT)/6_final.gds
 DRC_KIT     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
@@ -195,7 +198,7 @@ drc-extra:
 	mkdir -p $(DRC_DIR)
 	cp $(DRC_GDS) $(DRC_DIR)/lc3e.gds
 	md5sum $(DRC_DIR)/lc3e.gds > $(DRC_DIR)/gds.md5
-	sh flow/drc_extra.sh $(DRC_DIR) $(DRC_KIT) $(PYTHON_EXE)
+	sh flow/drc_extra.sh $(DRC_DIR) $(DRC_KIT) $(PYTHON_EXE) $(DRC_PARTS)
 
 # The deck's latch-up rules alone, which the whole deck reaches only last
 LU_DIR      ?= $(BUILD)/drc_latchup/$(DRC_VARIANT)
