@@ -154,10 +154,35 @@ kit's density rules alone on the meco GDS (run 67) flag only TM2.c and
 AFil.g, the chip's global densities, so every density rule on Metal1 to
 TopMetal1 passes.
 
-5 Not run
+5 The rest of the extra rules
+=============================
+
+``make drc-extra`` now runs the extra-rule deck without its latch-up
+rules in KLayout's tiled mode, in 4 x 2 windows of the die one after the
+other (600 um tiles, 80 um borders, more than the 75 um reach of Pad.a1,
+4 threads). Tiled mode holds every derived layer flat, about 4.8 GB per
+mm2, so the whole die in one piece would take about 26 GB. Edge pairs
+found across a tile line are kept once and markers cut by a tile line
+are joined, since the first tiled deck gave 67 markers more than a flat
+run on a clip. On a 500 x 400 um and a 1000 x 800 um clip the tiled and
+windowed runs then gave the flat run's markers, rule by rule; the whole
+die was not compared with a flat run. Derivations on holes and extents,
+LBE.b2 and MIM.g run flat. On the GDS of the release 2.0 base (run 68)
+the part finished with no marker::
+
+    drc-extra: 267 extra rules in the run-time deck
+    drc-extra: extra exit 0 after 9320 s
+    drc_markers: 0 markers in 1 reports
+
+Its peak was 6,983,020 kB (window 4). The check failed once on a planted
+Metal2 island in a clip (one M2.d marker more than the clip itself), and
+on a missing deck, runner or layout. The 4 M2.c1 markers that run 23 saw
+inside the 2P SRAMs on the earlier layout did not appear.
+
+6 Not run
 =========
 
 The 120 MHz database was not signed off, ``make signoff`` was not run
 from a clean checkout, ``make views`` was not run for the three
 databases, and ``make drc-extra`` and ``make drc-latchup`` were not run on
-any release 3.0 database. These stand in ``signoff/pending``.
+any release 3.0 database (the tiled part ran on release 2.0's base only). These stand in ``signoff/pending``.

@@ -84,6 +84,7 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 65      19ebca3        sign-off, meco    passed (5)   0          passed       n/a       n/a       1.67        R18
 66      19ebca3        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
 67      19ebca3        DRC, density      n/a          n/a        n/a          n/a       (24)      n/a         R18
+68      d10e60b        DRC, extra rules  n/a          n/a        n/a          n/a       0 (25)    n/a         R18
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -152,6 +153,9 @@ Notes to the table:
 
 24. Density rules alone (the kit's runner, density only) on the meco GDS
     of run 63: only TM2.c and AFil.g, the chip's global densities.
+25. The extra rules without latch-up, tiled in 4 x 2 windows, on the GDS
+    of the release 2.0 base (run 44's geometry), with the scripts of
+    release 3.0.
 
 Runs 55 to 67 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run, and the meco runs on the netlist of the
