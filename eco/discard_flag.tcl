@@ -474,10 +474,24 @@ foreach {-> name space} [regexp -all -inline {"name":\s*"(\w+)"[^\}]*?"space_to_
   dict set spaces $name [expr {round($space * $dbu)}]
 }
 
+# The new wiring is that of the routed nets and of every other net whose
+# wire the router moved beside them: a lifted shape that went back beside a
+# moved neighbour's wire would short it.
+set wired_nets $route_nets
+set nets_routed [net_prints $block]
+dict for {name print} $nets_before {
+  if {![dict exists $wired_nets $name] && [dict exists $nets_routed $name]
+      && [dict get $nets_routed $name] ne $print} {
+    dict set wired_nets $name [$block findNet $name]
+  }
+}
+puts "discard_flag: fill kept clear of [dict size $wired_nets] nets,\
+  [expr {[dict size $wired_nets] - [dict size $route_nets]}] of them moved by the router"
+
 set new_shapes [dict create]
 set iterator [odb::new_dbWireShapeItr]
 set shape [odb::new_dbShape]
-dict for {name net} $route_nets {
+dict for {name net} $wired_nets {
   set wire [$net getWire]
   $iterator begin $wire
   while {[$iterator next $shape]} {
