@@ -127,6 +127,26 @@ for p in $parts; do
     fi
 done
 
+# Every rule table of the kit's runner must have ended: the runner starts a
+# KLayout for each table and can end well when one of them was killed
+case " $parts " in *" tables "*)
+    tables=0
+    for log in "$dir"/tables/lc3e_lc3e_*.log; do
+        [ -f "$log" ] || continue
+        tables=$((tables + 1))
+        if ! grep -q "completed in" "$log"; then
+            echo "drc-extra: table $(basename "$log" .log | sed 's/^lc3e_lc3e_//') did not end"
+            fail=1
+        fi
+    done
+    if [ "$tables" -eq 0 ]; then
+        echo "drc-extra: the tables part left no table log"
+        fail=1
+    else
+        echo "drc-extra: $tables rule tables ran"
+    fi ;;
+esac
+
 # Every window must have run tiled, reached every rule and saved its markers
 case " $parts " in *" extra "*)
     cat "$dir/extra/stdout.log"
