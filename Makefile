@@ -177,7 +177,7 @@ frozen-layout:
 	  --eco $(ECO_PLANTS)/eco_moved_macro.def > /dev/null; test $$? -eq 1
 
 # The kit's deck with its extra rules, once on a database, outside sign-off
-# (the variant by DRC_VARIANT, base or eco). Two parts run side by side:
+# (the variant by DRC_VARIANT: base, eco or meco). Two parts run side by side:
 # the deck's rule tables with density (the kit's runner, extra rules off)
 # and the extra-rule deck without its latch-up rules, tiled in windows of
 # the die, while the latch-up rules run alone in drc-latchup. DRC_PARTS
@@ -216,9 +216,9 @@ drc-latchup:
 # Sign-off
 # ============================================================================
 
-# Both databases from a clean checkout to GDS, the sign-off command on each
-# and the project's own checks; every step runs, and the last line counts
-# them. The figures of both runs go to runs/signoff.csv.
+# The three databases from a clean checkout to GDS, the sign-off command on
+# each and the project's own checks; every step runs, and the last line
+# counts them. The figures of the three runs go to runs/signoff.csv.
 FINAL_NETLIST ?= $(PLACED_DIR)/6_final.v
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_STEPS := tables signoff-run eco-signoff-run meco-signoff-run eco-eq meco-eq fourstate \

@@ -276,17 +276,19 @@ well keep-outs, which the flow does not draw.
 
 The delivered layout has the following open items:
 
-* The first global route of the base keeps 19 tracks over capacity.
-  Detailed routing is clean.
+* The first global route of the base keeps 127 tracks over capacity,
+  all at the south-west corner of ``u_spec_ram2``. Detailed routing is
+  clean.
 * The kit's rule tables give 9,216 off-grid Metal1 pin markers, all
-  inside the kit's SRAM macros, on both databases. The latch-up rules give
-  no marker on the base. The rest of the kit's extra rules did not finish
-  on this layout; on the layout of release 1.1 they gave 4 Metal2 endcap
-  markers (M2.c1) inside the SRAMs.
+  inside the kit's SRAM macros. The rest of the kit's extra rules, without
+  the latch-up rules, give no marker on the ``meco`` database and gave
+  none on the base of release 2.0; they were not run to their end on the
+  base and 120 MHz databases of this release. The latch-up rules gave no
+  marker on the base of release 2.0.
 * The block leaves TopMetal2 and Activ under the kit's global densities,
   for the chip's fill (section 9).
 
-10 Spare cells and the metal-only change
+11 Spare cells and the metal-only change
 ========================================
 
 The base carries 79 groups of spare cells, one group in a row, so that
@@ -304,5 +306,7 @@ Via1, Metal2, Via2 and Metal3, which are the masks made again. It joins
 17 spare cells to give bit 17 of status word 1 the discard flag
 (interface, section 5.3). The base and the 120 MHz database give 0 there.
 A chip that takes the ``meco`` database takes its Metal1 to Metal3 masks,
-and every other mask of the 120 MHz database.
+and every other mask of the 120 MHz database. The change lifts the metal
+fill on Metal1 to Metal3 in its own box, puts it back clear of every wire
+that the change routed or moved, and draws it again where it stayed out.
 

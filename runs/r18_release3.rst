@@ -3,15 +3,16 @@
    r18_release3.rst : spare cells, slew limit and the metal-only change
    ===========================================================================
 
-###################################################
+#####################################################
 R18 Spare cells, slew limit and the metal-only change
-###################################################
+#####################################################
 
 Release 3.0 puts spare cells into the base, holds transition to 1.0 ns,
 makes the 120 MHz database again by the timing round, and gives status
 word 1 its discard flag by a metal-only change on that database
 (specification, section 12). All runs here are on the working build of
-the commit named in ``runs/runs.rst``.
+the commit named in ``runs/runs.rst``, but for runs 78 to 80, which
+``make signoff`` made from a clean checkout.
 
 1 Spare cells and the base
 ==========================
@@ -179,10 +180,223 @@ Metal2 island in a clip (one M2.d marker more than the clip itself), and
 on a missing deck, runner or layout. The 4 M2.c1 markers that run 23 saw
 inside the 2P SRAMs on the earlier layout did not appear.
 
-6 Not run
-=========
+6 Sign-off of the meco database and its fill
+============================================
 
-The 120 MHz database was not signed off, ``make signoff`` was not run
-from a clean checkout, ``make views`` was not run for the three
-databases, and ``make drc-extra`` and ``make drc-latchup`` were not run on
-any release 3.0 database (the tiled part ran on release 2.0's base only). These stand in ``signoff/pending``.
+Run 69, the whole sign-off of the meco database of run 63 alone, passed
+29 checks, equivalence against the patched RTL, DRC, LVS, power and IR
+among them, and failed one::
+
+    FAIL  routing      5 of 6 items passed, 1623 s
+            fail shorts: 1 shorts: metal fill to net37406 on Metal3 at 2487.390 1034.040 um
+
+The script put lifted fill back wherever it kept its space from the wiring
+of the changed nets, but the router had also moved ``net37406``, the
+neighbour named in section 3, and a restored fill shape touched its new
+Metal3 wire. The script now keeps the fill clear of every net whose wire
+changed (ebc17d0)::
+
+    discard_flag: fill kept clear of 35 nets, 1 of them moved by the router
+    discard_flag: 18405 fill shapes put back, 617 left out where the new wiring runs
+
+The rest of the change is as in section 3: the same 17 spares, the same
+five layers and the same slacks. The routing and frozen checks alone on
+the new database (run 73) passed::
+
+    PASS  frozen       13 of 13 items passed, 233 s
+    PASS  routing      6 of 6 items passed, 735 s
+
+7 Equivalence of the meco netlist by eqcheck
+============================================
+
+``make meco-eq`` proves the meco layout's netlist against the patched RTL
+with the hints of the syntheses. Runs 62 and 66 ended INCONCLUSIVE. Run 72
+is the set of further attempts listed in the following table, each with a
+wall budget of 900 s and 4 threads, on the netlist of run 63.
+
+=====================================================  ====================
+Attempt                                                Verdict
+=====================================================  ====================
+patched synthesis's hints, both resets named (4        INCONCLUSIVE: the
+cycles), mode replace                                  ladder left 55,022
+                                                       points open
+both syntheses' hints, resets named                    INCONCLUSIVE
+patched synthesis's hints, mode settled                INCONCLUSIVE
+as the first, with the flag's and leaving's spare      INCONCLUSIVE; the two
+flip-flops named as the RTL's registers                registers then pair
+as the last, mode settled                              INCONCLUSIVE
+patched RTL against the patched synthesis's netlist,   EQUIVALENT
+its hints                                              
+patched synthesis's netlist against the layout's,      INCONCLUSIVE
+gate to gate, replace or settled, with and without
+the names
+=====================================================  ====================
+
+The layout's netlist is the base synthesis's with the spares joined, so
+the last step of every ladder is the patched synthesis's netlist against
+it. eqcheck's own account of what stays open on that step (``eqcheck
+open``, settled, with the names) is::
+
+    54827 of 54830 goals proved
+    false under this relation: next A:u_fbuf_ram0.a_req_wdata[17]$_DFFE_PP_,
+      next A:u_stream_in.discard_flag$_DFFE_PP0P_, next A:u_stream_in.discard_leaving$_DFF_PP0_
+    the first of them fails in a state that the relation allows, which no run may reach
+    storage cells of B with no partner, in no map or inv line: spare_g78_dff .. spare_g00_dff (77 bits)
+
+The three next states read the four clone flip-flops (state[0] to [2] and
+status_word[0], read at Q_N), which hold their registers' values from
+reset on but are left free by the relation. A hint line that states this
+(eqcheck's map or inv lines) would close the step; the tool's page on
+hints is not installed with it, and its parser took none of the forms
+tried. Registers that nothing reads may be let off with ``unread: spare``,
+but that key wants plain controls, under which the candidate was refused
+(12,821 of 12,922 storage cells without a reset that it takes as plain).
+Sign-off's own equivalence check passed on the meco netlist (runs 60 and
+69). The item stays in ``signoff/pending``.
+
+8 The 120 MHz database and the first global route
+=================================================
+
+The round changed no cell, but its repair, taken back, had removed the
+detailed wires of 512 nets (GRT-1347), which the round's detailed route
+then wired again; the round's line ``0 nets to route again`` counts only
+nets on changed cells. The frozen check counts 203 rerouted nets against
+the base (run 70, frozen and goals alone)::
+
+    PASS  frozen       5 of 5 items passed, 187 s
+
+It judged the database, which is not the base's own file, where release
+1.1's check had stopped on an unchanged one. ``make eco-eq`` proved the
+round's netlist, spares included, equal to the frozen RTL (run 71,
+EQUIVALENT in 60 s).
+
+clk_core skew by the project's measure (``make signoff-eco-clocks`` and
+``signoff-meco-clocks`` on the working build) is 0.166 ns at the slow
+corner, 0.100 ns typical and 0.077 ns fast for both the 120 MHz and the
+meco database, the base's figures, as the three share one tree.
+
+The first global route's overflow of 127 tracks lies in one place: every
+edge of ``congestion.rpt`` is horizontal, at x 590 to 641 um and y 561 to
+655 um, at the south-west corner of ``u_spec_ram2`` (610.08, 653.94, FS),
+and spare group 27 stands in it (its flip-flop at 639.84, 585.90 um). The
+overflow is gone after the router's first passes (detailed routing is
+clean). Moving the group out of that corner was not tried, since it
+changes the base's placement and every database after it.
+
+9 Sign-off from a clean checkout
+================================
+
+``make signoff`` from a clean checkout of ebc17d0 into an empty build
+folder rebuilt the three databases and signed each off (runs 78 to 80)::
+
+    SIGNOFF PASS lc3e-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lc3e-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS lc3e-meco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    failed: meco-eq
+    14 passed, 1 failed
+
+The lock check has no locked folder beside a clean checkout. The figures
+are given in the following table; those of the base equal run 64's, and
+``runs/signoff.csv`` holds all three.
+
+===============================  ===============  ===============  ===============
+Figure                           Base (78)        120 MHz (79)     meco (80)
+===============================  ===============  ===============  ===============
+period                           8.680 ns         8.333 ns         8.333 ns
+setup, worst corner              +0.573 ns        +0.226 ns        +0.226 ns
+hold, worst corner               +0.103 ns        +0.103 ns        +0.103 ns
+power, workload                  58.88 mW         61.27 mW         61.27 mW
+static drop, VSS                 0.075 %          0.079 %          0.079 %
+clk_core skew, project, slow     0.166 ns         0.166 ns         0.166 ns
+clk_core skew, sign-off figure   0.205 ns         0.205 ns         0.205 ns
+cells changed, nets rerouted     n/a              0, 203           0, 36
+synthesized cells                81,536           81,536           81,614
+===============================  ===============  ===============  ===============
+
+The meco database's frozen check kept every cell, the base layers and
+every layer from Via3 up against the 120 MHz database, and its
+equivalence check proved 12,956 of 12,956 registers' next states against
+the patched RTL's synthesis. The meco DEF of the clean build is
+byte-identical to that of the working build (runs 73 to 77). The
+project's steps that passed were the table check, eqcheck of the timing
+round's netlist, four-state simulation, scan shift on the base and meco
+netlists (eight chains, 1,792 to 1,793 flops and 363), macro registers,
+layout targets, clk_core skew of the 120 MHz and meco databases, the ECO
+change budget and the frozen-layout comparison. ``meco-eq`` ended as in
+section 7.
+
+The sign-off command's clk_core skew figure is 0.205 ns on all three
+databases, over the 0.2 ns of the project's measure, which reads
+0.166 ns at the slow corner on each; both are recorded here as release
+2.0's were (0.198 and 0.191 ns).
+
+10 Hand-off views
+=================
+
+``make views`` built the views of the three databases on the working
+build of ebc17d0, and ``make views-check`` read each Liberty model back
+with its abstract (run 74)::
+
+    views-check: base/slow paths 94 setup 4.049 ns hold 1.479 ns
+    views-check: eco/slow paths 94 setup 3.702 ns hold 1.479 ns
+    views-check: meco/slow paths 94 setup 3.702 ns hold 1.479 ns
+
+Each timing view is written in a session of its own, one corner at a
+time.
+
+11 The kit's extra rules on release 3.0
+=======================================
+
+``make drc-extra`` and ``make drc-latchup`` ran on release 3.0 as far as
+the machine's memory and the session allowed. Each ran beside the
+sign-off runs, with a lower claim on memory, so that the memory limit
+would end a DRC run rather than a sign-off. The runs are listed in the
+following table.
+
+================  ======================  ===========================================  ====
+Database          Part                    Result                                       Run
+================  ======================  ===========================================  ====
+meco              rule tables, density    9,216 metal1_pin_Offgrid inside the SRAMs,   75
+                                          TM2.c, AFil.g; 38 of 38 tables ended,
+                                          5,049 s
+meco              extra rules, tiled      0 markers, 267 rules in 8 windows,           75
+                                          11,889 s, peak 6.8 GB
+meco              latch-up                ended by the memory limit after 1,899 s      77
+                                          beside the 120 MHz sign-off
+meco              latch-up, again         running at this record                       82
+base              extra rules, tiled      ended by the memory limit in window 2        76
+                                          after 3,378 s, beside the 120 MHz
+                                          sign-off
+base              rule tables, density    run again alone: the same markers as on      81
+                                          meco; 38 of 38 tables ended, 3,853 s
+120 MHz           all parts               not run
+================  ======================  ===========================================  ====
+
+The meco database's extra rules without latch-up finished with no
+marker::
+
+    window 8 (2121.120,952.560,2908.160,1985.120) exit 0, 1351.98 s 5841020 kB
+    drc-extra: extra exit 0 after 11889 s
+    drc_markers: 0 markers in 1 reports
+
+Its rule tables give release 2.0's markers: the off-grid Metal1 pins
+inside the kit's SRAMs, and the chip's global densities TM2.c and AFil.g.
+Every other density rule, Metal1 to TopMetal1 among them, passes.
+
+The first base run's rule tables ended with the runner's own verdict
+although the memory limit had killed the KLayout of two of its tables
+(``gatpolyfiller`` and ``nwell``), whose logs stop before their end. The
+target now fails when a table's log does not report its end (9f81b6c).
+The check failed on a runner stub that leaves one table unfinished and
+passed when both ended. The meco run's 38 table logs were read against
+the same rule by hand, since that run started before the change; all 38
+ended.
+
+12 Not run
+==========
+
+The extra rules on the base and the 120 MHz database, and the latch-up
+rules on both, were not run to their end in this release: a run of the
+extra part takes about 3 hours on this machine, and two of them beside
+a sign-off exceed its memory. They stand in ``signoff/pending``.
+

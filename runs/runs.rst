@@ -85,6 +85,20 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 66      19ebca3        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
 67      19ebca3        DRC, density      n/a          n/a        n/a          n/a       (24)      n/a         R18
 68      d10e60b        DRC, extra rules  n/a          n/a        n/a          n/a       0 (25)    n/a         R18
+69      9edb44d        sign-off, meco    +0.226 (5)   0          +0.103       n/a       1 (26)    1.67        R18
+70      9edb44d        sign-off, ECO     n/a          n/a        n/a          n/a       n/a       n/a         (27)
+71      9edb44d        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
+72      9edb44d        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
+73      ebc17d0        sign-off, meco    n/a          n/a        n/a          n/a       0 (28)    1.67        R18
+74      ebc17d0        views             n/a          n/a        n/a          n/a       n/a       n/a         R18
+75      ebc17d0        DRC, extra rules  n/a          n/a        n/a          n/a       (29)      n/a         R18
+76      ebc17d0        DRC, extra rules  n/a          n/a        n/a          n/a       (30)      n/a         R18
+77      ebc17d0        DRC, latch-up     n/a          n/a        n/a          n/a       (31)      n/a         R18
+78      ebc17d0        sign-off, full    +0.573       0          +0.103       n/a       0 (3)     1.67        (32)
+79      ebc17d0        sign-off, ECO     +0.226 (5)   0          +0.103       n/a       0 (3)     1.67        (32)
+80      ebc17d0        sign-off, meco    +0.226 (5)   0          +0.103       n/a       0 (3)     1.67        (32)
+81      9f81b6c        DRC, tables       n/a          n/a        n/a          n/a       (33)      n/a         R18
+82      9f81b6c        DRC, latch-up     n/a          n/a        n/a          n/a       (34)      n/a         R18
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -156,12 +170,39 @@ Notes to the table:
 25. The extra rules without latch-up, tiled in 4 x 2 windows, on the GDS
     of the release 2.0 base (run 44's geometry), with the scripts of
     release 3.0.
+26. One short of metal fill to ``net37406`` on Metal3, where the
+    metal-only change put lifted fill back beside a net that the router
+    had moved; 29 checks passed, DRC and LVS among them.
+27. The frozen check and the goals alone on the 120 MHz database of
+    run 63: frozen passed (0 cells changed, 203 nets rerouted).
+28. The routing and frozen checks alone on the meco database after the
+    fill fix of ebc17d0: no short, frozen 13 of 13.
+29. ``make drc-extra`` on the meco GDS: the rule tables give 9,216
+    off-grid Metal1 pin markers inside the kit's SRAMs, TM2.c and AFil.g;
+    the extra rules without latch-up, tiled, give no marker (11,889 s).
+30. ``make drc-extra`` on the base GDS: the extra part was ended by the
+    machine's memory limit in window 2 after 3,378 s, and two rule tables
+    were killed while the runner ended with its own verdict.
+31. ``make drc-latchup`` on the meco GDS, ended by the machine's memory
+    limit after 1,899 s, beside the 120 MHz sign-off.
+32. ``make signoff`` from a clean checkout of ebc17d0 (empty build
+    folder): SIGNOFF PASS for the base (28 passed), the 120 MHz database
+    (29 passed) and the meco database (29 passed); the lock check had no
+    locked folder beside the checkout and was not applicable. The
+    project's steps gave 14 passed and 1 failed (``meco-eq``,
+    INCONCLUSIVE). The meco DEF is byte-identical to that of the working
+    build on which runs 73 to 77 were made.
+33. ``make drc-extra DRC_PARTS=tables`` on the base GDS, with the check of
+    9f81b6c: 38 of 38 rule tables ended; 9,216 off-grid Metal1 pin markers
+    inside the kit's SRAMs, TM2.c and AFil.g (3,853 s).
+34. ``make drc-latchup`` on the meco GDS again, alone beside the DRC of
+    run 81; running at this record.
 
-Runs 55 to 67 were made on the frozen netlist of b105c1c, whose synthesis
+Runs 55 to 82 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run, and the meco runs on the netlist of the
-patched copy of ``stream_in``. They were made on the working build of the
-commit named; no ``make signoff`` from a clean checkout was run for
-release 3.0.
+patched copy of ``stream_in``. Runs 55 to 77, 81 and 82 were made on the
+working build of the commit named, and runs 78 to 80 by ``make signoff``
+from a clean checkout of ebc17d0.
 
 Runs 31 to 53 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run. Runs 51 and 52 are ``make signoff`` from a

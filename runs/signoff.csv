@@ -28,17 +28,39 @@ lc3e-eco,bench_stage_mdct_cycles,3091
 lc3e-eco,bench_stage_rate_coder_cycles,1798
 lc3e-eco,bench_stage_sns_cycles,898
 lc3e-eco,bench_stage_tns_cycles,1316
-lc3e-eco,cell_area_um2,1.61846e+06
-lc3e-eco,core_area_um2,5.18471e+06
+lc3e-eco,cell_area_um2,1.67069e+06
+lc3e-eco,core_area_um2,5.20579e+06
 lc3e-eco,die_area_um2,5.38798e+06
-lc3e-eco,eco_changes,1
+lc3e-eco,eco_changes,0
 lc3e-eco,excepted_endpoints,280
 lc3e-eco,exceptions,8
-lc3e-eco,hold_slack_ns,0.109306
+lc3e-eco,hold_slack_ns,0.102884
 lc3e-eco,max_delays_ns,48.333
 lc3e-eco,period_ns,8.333
-lc3e-eco,power_mw,60.5429
-lc3e-eco,setup_slack_ns,0.406283
+lc3e-eco,power_mw,61.2686
+lc3e-eco,setup_slack_ns,0.225913
 lc3e-eco,synth_cells,81536
-lc3e-eco,timed_endpoints,57610
-lc3e-eco,wire_length_um,6.8052e+06
+lc3e-eco,timed_endpoints,57926
+lc3e-eco,wire_length_um,6.77151e+06
+lc3e-meco,bench_frame_cycles,9261
+lc3e-meco,bench_frame_latency_ns,163020
+lc3e-meco,bench_stage_frame_cycles,8888
+lc3e-meco,bench_stage_ltpf_cycles,3563
+lc3e-meco,bench_stage_mdct_cycles,3091
+lc3e-meco,bench_stage_rate_coder_cycles,1798
+lc3e-meco,bench_stage_sns_cycles,898
+lc3e-meco,bench_stage_tns_cycles,1316
+lc3e-meco,cell_area_um2,1.67069e+06
+lc3e-meco,core_area_um2,5.20579e+06
+lc3e-meco,die_area_um2,5.38798e+06
+lc3e-meco,eco_changes,0
+lc3e-meco,excepted_endpoints,280
+lc3e-meco,exceptions,8
+lc3e-meco,hold_slack_ns,0.102884
+lc3e-meco,max_delays_ns,48.333
+lc3e-meco,period_ns,8.333
+lc3e-meco,power_mw,61.2665
+lc3e-meco,setup_slack_ns,0.225849
+lc3e-meco,synth_cells,81614
+lc3e-meco,timed_endpoints,57938
+lc3e-meco,wire_length_um,6.77577e+06
