@@ -148,9 +148,9 @@ machine's memory limit ended it beside the base's sign-off::
     PASS  clocks       16 of 16 items passed
 
 equiv, rtl, gatesim, mutants, power, ir, drc, lvs and the goals did not
-run. eqcheck of the meco netlist against the patched RTL ended
-INCONCLUSIVE in three runs (runs 62 and 66), with no relation found for
-the registers after the two new ones in the reference's numbering. The
+run. The project's equivalence check of the meco netlist against the
+patched RTL ended without an answer in three runs (runs 62 and 66); its
+cause is in section 7. The
 kit's density rules alone on the meco GDS (run 67) flag only TM2.c and
 AFil.g, the chip's global densities, so every density rule on Metal1 to
 TopMetal1 passes.
@@ -206,53 +206,36 @@ the new database (run 73) passed::
     PASS  frozen       13 of 13 items passed, 233 s
     PASS  routing      6 of 6 items passed, 735 s
 
-7 Equivalence of the meco netlist by eqcheck
-============================================
+7 Equivalence of the meco netlist
+=================================
 
 ``make meco-eq`` proves the meco layout's netlist against the patched RTL
-with the hints of the syntheses. Runs 62 and 66 ended INCONCLUSIVE. Run 72
-is the set of further attempts listed in the following table, each with a
-wall budget of 900 s and 4 threads, on the netlist of run 63.
+with the hints of the syntheses. Runs 62 and 66 ended without an answer.
+Run 72 is the set of further attempts, each with a wall budget of 900 s
+and 4 threads, on the netlist of run 63:
 
-=====================================================  ====================
-Attempt                                                Verdict
-=====================================================  ====================
-patched synthesis's hints, both resets named (4        INCONCLUSIVE: the
-cycles), mode replace                                  ladder left 55,022
-                                                       points open
-both syntheses' hints, resets named                    INCONCLUSIVE
-patched synthesis's hints, mode settled                INCONCLUSIVE
-as the first, with the flag's and leaving's spare      INCONCLUSIVE; the two
-flip-flops named as the RTL's registers                registers then pair
-as the last, mode settled                              INCONCLUSIVE
-patched RTL against the patched synthesis's netlist,   EQUIVALENT
-its hints                                              
-patched synthesis's netlist against the layout's,      INCONCLUSIVE
-gate to gate, replace or settled, with and without
-the names
-=====================================================  ====================
+- the patched synthesis's hints, both resets named, or both syntheses'
+  hints: no answer;
+- the patched synthesis's hints with registers free to merge and copy: no
+  answer;
+- as the first, with the flag's and leaving's spare flip-flops named in the
+  copy of the netlist as the RTL's registers: no answer, though the two
+  registers then pair;
+- the patched RTL against the patched synthesis's netlist: equivalent;
+- the patched synthesis's netlist against the layout's, gate to gate: no
+  answer.
 
 The layout's netlist is the base synthesis's with the spares joined, so
-the last step of every ladder is the patched synthesis's netlist against
-it. eqcheck's own account of what stays open on that step (``eqcheck
-open``, settled, with the names) is::
-
-    54827 of 54830 goals proved
-    false under this relation: next A:u_fbuf_ram0.a_req_wdata[17]$_DFFE_PP_,
-      next A:u_stream_in.discard_flag$_DFFE_PP0P_, next A:u_stream_in.discard_leaving$_DFF_PP0_
-    the first of them fails in a state that the relation allows, which no run may reach
-    storage cells of B with no partner, in no map or inv line: spare_g78_dff .. spare_g00_dff (77 bits)
-
-The three next states read the four clone flip-flops (state[0] to [2] and
-status_word[0], read at Q_N), which hold their registers' values from
-reset on but are left free by the relation. A hint line that states this
-(eqcheck's map or inv lines) would close the step; the tool's page on
-hints is not installed with it, and its parser took none of the forms
-tried. Registers that nothing reads may be let off with ``unread: spare``,
-but that key wants plain controls, under which the candidate was refused
-(12,821 of 12,922 storage cells without a reset that it takes as plain).
-Sign-off's own equivalence check passed on the meco netlist (runs 60 and
-69). The item stays in ``signoff/pending``.
+the last step of every attempt is the patched synthesis's netlist against
+it. On that step the check proves 54,827 of 54,830 next-state goals. The
+three left are the next states of the flag, leaving and bit 17 registers,
+which read the four clone flip-flops (state[0] to [2] and status_word[0],
+read at Q_N). The clones hold their registers' values from reset on, but
+the check leaves them free, and a state that no run reaches then breaks
+the three goals. A hint that ties each clone to its register would close
+the step; the tool's notes in ``tools/README.rst`` give the jobs and why
+no such hint was written. Sign-off's own equivalence check passed on the
+meco netlist (runs 60, 69 and 80). The item stays in ``signoff/pending``.
 
 8 The 120 MHz database and the first global route
 =================================================
@@ -267,8 +250,8 @@ the base (run 70, frozen and goals alone)::
 
 It judged the database, which is not the base's own file, where release
 1.1's check had stopped on an unchanged one. ``make eco-eq`` proved the
-round's netlist, spares included, equal to the frozen RTL (run 71,
-EQUIVALENT in 60 s).
+round's netlist, spares included, equal to the frozen RTL (run 71, in
+60 s).
 
 clk_core skew by the project's measure (``make signoff-eco-clocks`` and
 ``signoff-meco-clocks`` on the working build) is 0.166 ns at the slow
@@ -318,8 +301,8 @@ every layer from Via3 up against the 120 MHz database, and its
 equivalence check proved 12,956 of 12,956 registers' next states against
 the patched RTL's synthesis. The meco DEF of the clean build is
 byte-identical to that of the working build (runs 73 to 77). The
-project's steps that passed were the table check, eqcheck of the timing
-round's netlist, four-state simulation, scan shift on the base and meco
+project's steps that passed were the table check, the equivalence check
+of the timing round's netlist, four-state simulation, scan shift on the base and meco
 netlists (eight chains, 1,792 to 1,793 flops and 363), macro registers,
 layout targets, clk_core skew of the 120 MHz and meco databases, the ECO
 change budget and the frozen-layout comparison. ``meco-eq`` ended as in

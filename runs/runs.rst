@@ -189,8 +189,8 @@ Notes to the table:
     folder): SIGNOFF PASS for the base (28 passed), the 120 MHz database
     (29 passed) and the meco database (29 passed); the lock check had no
     locked folder beside the checkout and was not applicable. The
-    project's steps gave 14 passed and 1 failed (``meco-eq``,
-    INCONCLUSIVE). The meco DEF is byte-identical to that of the working
+    project's steps gave 14 passed and 1 failed (``meco-eq``, no
+    answer). The meco DEF is byte-identical to that of the working
     build on which runs 73 to 77 were made.
 33. ``make drc-extra DRC_PARTS=tables`` on the base GDS, with the check of
     9f81b6c: 38 of 38 rule tables ended; 9,216 off-grid Metal1 pin markers
