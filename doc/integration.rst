@@ -283,8 +283,9 @@ The delivered layout has the following open items:
   inside the kit's SRAM macros. The rest of the kit's extra rules, without
   the latch-up rules, give no marker on the ``meco`` database and gave
   none on the base of release 2.0; they were not run to their end on the
-  base and 120 MHz databases of this release. The latch-up rules gave no
-  marker on the base of release 2.0.
+  base and 120 MHz databases of this release. The latch-up rules give no
+  marker on the ``meco`` database and gave none on the base of release
+  2.0.
 * The block leaves TopMetal2 and Activ under the kit's global densities,
   for the chip's fill (section 9).
 

@@ -346,7 +346,7 @@ meco              extra rules, tiled      0 markers, 267 rules in 8 windows,    
                                           11,889 s, peak 6.8 GB
 meco              latch-up                ended by the memory limit after 1,899 s      77
                                           beside the 120 MHz sign-off
-meco              latch-up, again         running at this record                       82
+meco              latch-up, again         0 markers, 5 rules, 8,062 s, peak 9.3 GB     82
 base              extra rules, tiled      ended by the memory limit in window 2        76
                                           after 3,378 s, beside the 120 MHz
                                           sign-off
@@ -379,7 +379,8 @@ ended.
 ==========
 
 The extra rules on the base and the 120 MHz database, and the latch-up
-rules on both, were not run to their end in this release: a run of the
+rules on both, were not run to their end in this release; on the meco
+database every part ended (runs 75 and 82): a run of the
 extra part takes about 3 hours on this machine, and two of them beside
 a sign-off exceed its memory. They stand in ``signoff/pending``.
 

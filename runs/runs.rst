@@ -195,8 +195,8 @@ Notes to the table:
 33. ``make drc-extra DRC_PARTS=tables`` on the base GDS, with the check of
     9f81b6c: 38 of 38 rule tables ended; 9,216 off-grid Metal1 pin markers
     inside the kit's SRAMs, TM2.c and AFil.g (3,853 s).
-34. ``make drc-latchup`` on the meco GDS again, alone beside the DRC of
-    run 81; running at this record.
+34. ``make drc-latchup`` on the meco GDS again, beside the DRC of run 81:
+    LU.a, LU.c, LU.c1, LU.d and LU.d1 with no marker (8,062 s).
 
 Runs 55 to 82 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run, and the meco runs on the netlist of the
