@@ -69,14 +69,64 @@ eco-eq:
 	  $(MAKE) --no-print-directory eq-run NETLIST=$$netlist EQ_DIR=$(BUILD)/eq-$$(basename $$netlist .v) || exit 1; \
 	done
 
-# The metal-only change's netlist against the patched RTL. The hints are
-# those of the base synthesis, from which the layout's netlist comes, and
-# of the patched RTL's own.
-MECO_NETLIST ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/meco/6_final.v
+# The metal-only change's netlist against the patched RTL, in two jobs:
+#   1. the patched RTL against its own synthesis, with that synthesis's
+#      hints (eq-run);
+#   2. that synthesis against the meco layout's netlist, gate to gate
+#      (eq-gates). The layout's netlist is the base
+#      synthesis's with spare flip-flops joined in metal: clones of four
+#      registers, whose value the step needs, and the two new registers.
+#      tools/meco_hints.py pairs each with the synthesis's register (the
+#      new ones by eco/discard_flag.registers), and eqcheck checks the pairs.
+# A clone equals its register from the first clock edge on, so the layout
+# runs one tick of clk_core and then one of clk_link unseen before it must
+# act as some power-up of the synthesis (mode replace, settle_ticks 1 on
+# each clock).
+MECO_NETLIST   ?= $(BUILD)/flow/results/ihp-sg13g2/lc3e/meco/6_final.v
+MECO_SYNTH_DIR := $(BUILD)/synth_meco
+MECO_REGISTERS := eco/discard_flag.registers
 
 .PHONY: meco-eq
 meco-eq: meco-rtl
 	@test -s $(MECO_NETLIST) || { echo "meco-eq: no netlist $(MECO_NETLIST)"; exit 1; }
-	$(MAKE) --no-print-directory eq-run NETLIST=$(MECO_NETLIST) EQ_DIR=$(BUILD)/eq-meco \
-	  SYNTH_DIR=$(BUILD)/synth_meco RTL_FILES='$(MECO_RTL_FILES)' EQ_HINTS='$(BUILD)/synth/stages $(BUILD)/synth_meco/stages'
+	$(MAKE) --no-print-directory eq-run NETLIST=$(MECO_SYNTH_DIR)/lc3e.synth.v EQ_DIR=$(BUILD)/eq-meco-synth \
+	  SYNTH_DIR=$(MECO_SYNTH_DIR) RTL_FILES='$(MECO_RTL_FILES)' EQ_HINTS=$(MECO_SYNTH_DIR)/stages
+	$(MAKE) --no-print-directory eq-gates GOLDEN_NETLIST=$(MECO_SYNTH_DIR)/lc3e.synth.v \
+	  NETLIST=$(MECO_NETLIST) EQ_DIR=$(BUILD)/eq-meco BOXES=$(BUILD)/eq-meco-synth/in/ref.v.boxes
 
+# A netlist against another, gate to gate, with the hints of
+# tools/meco_hints.py
+
+.PHONY: eq-gates
+eq-gates:
+	@test -s $(GOLDEN_NETLIST) || { echo "eq-gates: no netlist $(GOLDEN_NETLIST)"; exit 1; }
+	@test -s $(BOXES) || { echo "eq-gates: no box file $(BOXES)"; exit 1; }
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	python3 tools/eq_ports.py $(GOLDEN_NETLIST) $(EQ_DIR)/in/syn.v lc3e $(EQ_REMOVED_PORTS)
+	python3 tools/eq_ports.py $(NETLIST) $(EQ_DIR)/in/net.v lc3e $(EQ_REMOVED_PORTS)
+	cp $(BOXES) $(EQ_DIR)/in/boxes.v
+	cp $(SYNTH_LIBS) $(EQ_DIR)/in/
+	python3 tools/meco_hints.py $(EQ_DIR)/in/syn.v $(EQ_DIR)/in/net.v lc3e $(MECO_REGISTERS) \
+	    $(EQ_DIR)/in/hints > $(EQ_DIR)/hints.log || { cat $(EQ_DIR)/hints.log; exit 1; }
+	tail -1 $(EQ_DIR)/hints.log
+	{ echo "input_paths:"; \
+	  echo "  - ['in/syn.v', 'in/boxes.v']"; \
+	  echo "  - ['in/net.v', 'in/boxes.v']"; \
+	  echo "verilog_design1_top: 'lc3e'"; \
+	  echo "verilog_design2_top: 'lc3e'"; \
+	  echo "liberty_files: [$(EQ_LIBS)]"; \
+	  echo "mode: replace"; \
+	  echo "settle_ticks: 1"; \
+	  echo "settle_on: each_clock"; \
+	  echo "clock: ['clk_core', 'clk_link']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|differ' run.log | tail -5; \
+	    if [ $$status -ne 0 ]; then tail -20 run.log; echo "eq: eqcheck exit $$status"; exit 1; fi
