@@ -148,9 +148,10 @@ R28    The frozen check named only the layers      minor     Frozen layers are V
                                                              Metal1, Via1, Metal2, Via2, Metal3.
 R29    Equivalence has no pairing for a spare      moderate  The RTL patch registers exactly the gates'      sign-off equiv on meco passed
        flip-flop at the top level against the                terms (leaving, set, clear), and the spare      (runs 69, 80); ``make meco-eq``
-       flag register inside ``stream_in``, and               clones are plain copies. Sign-off's check       inconclusive (run 80), open in
-       differs in unreachable states unless the              merges them; ``make meco-eq`` leaves them       ``signoff/pending``
-       RTL computes the flag as the gates do.                and proves no relation (R18, section 7).
+       flag register inside ``stream_in``, and               clones are plain copies. Sign-off's check       proved (runs 84, 87 to 89)
+       differs in unreachable states unless the              merges them; ``make meco-eq`` pairs them by
+       RTL computes the flag as the gates do.                hints and lets one tick of each clock pass
+                                                             unseen (R18, sections 7 and 13).
 R30    Nets that gain a branch were routed whole,  moderate  Such nets keep their wiring and get a branch;   the script's layer check (run
        so their Metal4 and Metal5 wiring moved, a            registers are read through clones whose Q_N is  63); sign-off frozen on meco
        change outside Metal1 to Metal3.                      a new pin; the script stops if a changed net

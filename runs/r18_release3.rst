@@ -81,7 +81,17 @@ exactly four nets (``_045862_``, ``_045865_``, ``_063095_``,
 ``_063097_``, the four pins of the resized ``_131782_``), in the filler
 cells next to it and in the metal fill, which the round draws again; the
 special nets are the same. Sign-off names no net, so the fifth is taken
-to be the fill, which was not confirmed.
+to be the fill, which was not confirmed. The DEFs that sign-off itself
+wrote for its frozen check of run 52 (the start and the final database)
+give the same picture, compared net by net in the release 3.0 session:
+the wiring of the same four nets differs, the fill shapes differ (in
+content, not in number) and special nets, pins, blockages and vias are
+equal. The meco database shows the same pattern: its DEF differs from
+the 120 MHz database's in 35 nets, 17 of them new, and in the fill, and
+sign-off counts 36 rerouted nets (run 80). The 120 MHz database of
+release 3.0 does not: its DEF differs from the base's in the 512 nets
+whose wires the taken-back repair removed (section 8), and sign-off
+counts 203, so its count is not a count of nets whose DEF text differs.
 
 3 Metal-only change
 ===================
@@ -233,9 +243,9 @@ which read the four clone flip-flops (state[0] to [2] and status_word[0],
 read at Q_N). The clones hold their registers' values from reset on, but
 the check leaves them free, and a state that no run reaches then breaks
 the three goals. A hint that ties each clone to its register would close
-the step; the tool's notes in ``tools/README.rst`` give the jobs and why
-no such hint was written. Sign-off's own equivalence check passed on the
-meco netlist (runs 60, 69 and 80). The item stays in ``signoff/pending``.
+the step; the tool's notes in ``tools/README.rst`` give the jobs. Sign-off's
+own equivalence check passed on the meco netlist (runs 60, 69 and 80).
+Section 13 gives the form that proves it (runs 83 and 84).
 
 8 The 120 MHz database and the first global route
 =================================================
@@ -265,6 +275,17 @@ and spare group 27 stands in it (its flip-flop at 639.84, 585.90 um). The
 overflow is gone after the router's first passes (detailed routing is
 clean). Moving the group out of that corner was not tried, since it
 changes the base's placement and every database after it.
+
+The report names the nets that use each of its 68 edges (the release 3.0
+session read it on the working build of the base, whose DEF equals run
+78's): 1,444 entries, of which 912 are buffer nets (``netN``) and 260
+unnamed nets of synthesis, 149 bits of ``u_sns.lane_a`` and 43 of
+``u_sns.lane_coef``, 44 of ``u_tns.held``, 11 SRAM read-data nets, 22
+clock nets and 3 scan inputs. No net of a spare group is among them. The
+edges have 14 to 22 horizontal tracks (43 of them 19) and overflow by 1 to
+4. The group's cells stand in the region, but the demand comes from the
+lane buses and their buffers that pass the macro's corner, so moving the
+group alone is not expected to clear it.
 
 9 Sign-off from a clean checkout
 ================================
@@ -383,4 +404,64 @@ rules on both, were not run to their end in this release; on the meco
 database every part ended (runs 75 and 82): a run of the
 extra part takes about 3 hours on this machine, and two of them beside
 a sign-off exceed its memory. They stand in ``signoff/pending``.
+
+13 Equivalence of the meco netlist, proved
+==========================================
+
+A clone equals its register only from the first clock edge on: at power-up
+the two may differ, and the flag and leaving registers then take values
+that no run of the patched RTL gives. Every form of section 7 asked the
+layout's netlist to act as the RTL from its first frame, or from a reset
+that leaves the data path's registers unset. Run 83 tried the forms that
+remained on the gate-to-gate step, each with a wall budget of 900 s and 4
+threads:
+
+- hints that pair each clone and its register, and the two new registers,
+  with the synthesis's registers: all 54,830 next-state goals proved, the
+  start not shown; the full job ended without an answer under mode
+  settled, under a reset of both designs with the data path's unset
+  registers chosen after the reset or coupled, and with the layout's
+  netlist started by the reset;
+- the same hints with one tick of ``clk_core`` and then one of
+  ``clk_link`` unseen before the layout's netlist must act as some
+  power-up of the synthesis: equivalent in 79 s (with four ticks as well).
+
+``make meco-eq`` now runs the patched RTL against its own synthesis and
+then that synthesis against the meco layout's netlist in the last form
+(7f0796b; ``tools/README.rst`` gives the jobs). Run 84, on the working
+build, proved both in 91 s::
+
+    meco_hints: 10 map lines on 6 golden registers
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+    mode replace, with registers free (not paired one to one), ...
+
+The pairing file ``eco/discard_flag.registers`` names the flag's and the
+leaving flip-flop by the nets on their Q_N pins; the clones are found by
+their D nets. The check failed on a copy of the meco netlist with an AOI21
+in place of the flag's OAI21 (no answer, so the target failed). The same
+job also proved without hints and with the two names of the pairing file
+swapped, since the check believes no hint and found that pairing itself.
+
+The claim is weaker than one from the first frame by that one tick of each
+clock. A clone loads its register's D net at every edge of ``clk_core``
+(the change script requires that both are clocked from the tree's leaves),
+so after one edge they agree, and the flag and leaving registers are reset
+by the core reset as the RTL's are.
+
+14 Sign-off from a clean checkout of 7f0796b
+============================================
+
+``make signoff`` from a clean checkout of 7f0796b into an empty build
+folder, with an empty HOME, rebuilt the three databases, signed each off
+and ran the project's steps (runs 87 to 89, 7,547 s)::
+
+    SIGNOFF PASS lc3e-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lc3e-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS lc3e-meco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    15 passed, 0 failed
+
+The three DEFs are byte-identical to those of runs 78 to 80, and so is
+every figure that the runs wrote to ``runs/signoff.csv``; the table of
+section 9 holds for them. ``meco-eq`` proved both of its jobs. The lock
+check has no locked folder beside a clean checkout.
 

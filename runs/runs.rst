@@ -99,6 +99,11 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 80      ebc17d0        sign-off, meco    +0.226 (5)   0          +0.103       n/a       0 (3)     1.67        (32)
 81      9f81b6c        DRC, tables       n/a          n/a        n/a          n/a       (33)      n/a         R18
 82      9f81b6c        DRC, latch-up     n/a          n/a        n/a          n/a       (34)      n/a         R18
+83      119faef        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
+84      7f0796b        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
+87      7f0796b        sign-off, full    +0.573       0          +0.103       n/a       0 (3)     1.67        (35)
+88      7f0796b        sign-off, ECO     +0.226 (5)   0          +0.103       n/a       0 (3)     1.67        (35)
+89      7f0796b        sign-off, meco    +0.226 (5)   0          +0.103       n/a       0 (3)     1.67        (35)
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -197,12 +202,20 @@ Notes to the table:
     inside the kit's SRAMs, TM2.c and AFil.g (3,853 s).
 34. ``make drc-latchup`` on the meco GDS again, beside the DRC of run 81:
     LU.a, LU.c, LU.c1, LU.d and LU.d1 with no marker (8,062 s).
+35. ``make signoff`` from a clean checkout of 7f0796b (empty build
+    folder, empty HOME): SIGNOFF PASS for the base (28 passed), the 120
+    MHz database (29 passed) and the meco database (29 passed); the
+    project's steps gave 15 passed and 0 failed, ``meco-eq`` among them
+    (equivalent in both jobs). The three DEFs are byte-identical to those
+    of runs 78 to 80, and every figure written to ``runs/signoff.csv``
+    equals theirs (7,547 s in all).
 
-Runs 55 to 82 were made on the frozen netlist of b105c1c, whose synthesis
+Runs 55 to 92 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run, and the meco runs on the netlist of the
-patched copy of ``stream_in``. Runs 55 to 77, 81 and 82 were made on the
-working build of the commit named, and runs 78 to 80 by ``make signoff``
-from a clean checkout of ebc17d0.
+patched copy of ``stream_in``. Runs 55 to 77, 81 to 86 and 90 to 92 were
+made on the working build of the commit named, runs 78 to 80 by ``make
+signoff`` from a clean checkout of ebc17d0, and runs 87 to 89 by ``make
+signoff`` from a clean checkout of 7f0796b.
 
 Runs 31 to 53 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run. Runs 51 and 52 are ``make signoff`` from a
