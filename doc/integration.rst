@@ -280,12 +280,11 @@ The delivered layout has the following open items:
   all at the south-west corner of ``u_spec_ram2``. Detailed routing is
   clean.
 * The kit's rule tables give 9,216 off-grid Metal1 pin markers, all
-  inside the kit's SRAM macros. The rest of the kit's extra rules, without
-  the latch-up rules, give no marker on the ``meco`` database and gave
-  none on the base of release 2.0; they were not run to their end on the
-  base and 120 MHz databases of this release. The latch-up rules give no
-  marker on the ``meco`` database and gave none on the base of release
-  2.0.
+  inside the kit's SRAM macros, on each of the three databases. The rest
+  of the kit's extra rules, without the latch-up rules, give no marker on
+  any of them. The latch-up rules give no marker on the 120 MHz and
+  ``meco`` databases; on the base of this release they did not run to
+  their end (they gave no marker on the base of release 2.0).
 * The block leaves TopMetal2 and Activ under the kit's global densities,
   for the chip's fill (section 9).
 

@@ -400,10 +400,11 @@ ended.
 ==========
 
 The extra rules on the base and the 120 MHz database, and the latch-up
-rules on both, were not run to their end in this release; on the meco
+rules on both, were not run to their end by run 82; on the meco
 database every part ended (runs 75 and 82): a run of the
 extra part takes about 3 hours on this machine, and two of them beside
-a sign-off exceed its memory. They stand in ``signoff/pending``.
+a sign-off exceed its memory. Section 15 gives the runs that followed;
+the latch-up rules on the base stand in ``signoff/pending``.
 
 13 Equivalence of the meco netlist, proved
 ==========================================
@@ -464,4 +465,40 @@ The three DEFs are byte-identical to those of runs 78 to 80, and so is
 every figure that the runs wrote to ``runs/signoff.csv``; the table of
 section 9 holds for them. ``meco-eq`` proved both of its jobs. The lock
 check has no locked folder beside a clean checkout.
+
+15 The kit's extra rules on the base and 120 MHz databases
+==========================================================
+
+The parts that section 12 left were run on the GDS of the working build,
+whose DEFs equal those of runs 78 to 80 and 87 to 89. They ran beside the
+clean-checkout sign-off of section 14, with a lower claim on memory. The
+runs are listed in the following table; section 11 holds the meco
+database's.
+
+================  ======================  ===========================================  ====
+Database          Part                    Result                                       Run
+================  ======================  ===========================================  ====
+base              extra rules, tiled      0 markers, 267 rules in 8 windows,           86
+                                          12,685 s, peak 6.5 GB
+base              latch-up                ended by the memory limit after 4,707 s      90
+                                          beside the meco sign-off; not run again
+120 MHz           extra rules, tiled      0 markers, 12,671 s, peak 6.8 GB             85
+120 MHz           rule tables, density    the angle table killed by the memory         85
+                                          limit; the target failed on it
+120 MHz           rule tables, again      the same markers as on base and meco;        92
+                                          38 of 38 tables ended, 4,421 s
+120 MHz           latch-up, 8 threads     0 markers, 5 rules, 5,470 s, peak 9.9 GB     91
+================  ======================  ===========================================  ====
+
+Every database now has its rule tables, density and extra rules without
+latch-up run to their end: the only markers are the 9,216 off-grid Metal1
+pins inside the kit's SRAMs and the chip's global densities TM2.c and
+AFil.g, and every density rule on Metal1 to TopMetal1 passes. The
+latch-up rules ended with no marker on the meco and 120 MHz databases.
+On the base they did not end in this release. The latch-up rules read
+only wells, implants, Activ, GatPoly, Cont and marker layers; the 120 MHz
+database has the base's cells unchanged and unmoved (sign-off's frozen
+check, run 88), and the layout adds no shapes on those layers beyond its
+cells, so the same result is expected on the base, which was not shown
+by a run.
 

@@ -101,9 +101,14 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 82      9f81b6c        DRC, latch-up     n/a          n/a        n/a          n/a       (34)      n/a         R18
 83      119faef        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
 84      7f0796b        equivalence       n/a          n/a        n/a          n/a       n/a       n/a         R18
+85      119faef        DRC, extra rules  n/a          n/a        n/a          n/a       (36)      n/a         R18
+86      119faef        DRC, extra rules  n/a          n/a        n/a          n/a       (37)      n/a         R18
 87      7f0796b        sign-off, full    +0.573       0          +0.103       n/a       0 (3)     1.67        (35)
 88      7f0796b        sign-off, ECO     +0.226 (5)   0          +0.103       n/a       0 (3)     1.67        (35)
 89      7f0796b        sign-off, meco    +0.226 (5)   0          +0.103       n/a       0 (3)     1.67        (35)
+90      7f0796b        DRC, latch-up     n/a          n/a        n/a          n/a       (38)      n/a         R18
+91      7f0796b        DRC, latch-up     n/a          n/a        n/a          n/a       (39)      n/a         R18
+92      7f0796b        DRC, tables       n/a          n/a        n/a          n/a       (40)      n/a         R18
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -209,6 +214,20 @@ Notes to the table:
     (equivalent in both jobs). The three DEFs are byte-identical to those
     of runs 78 to 80, and every figure written to ``runs/signoff.csv``
     equals theirs (7,547 s in all).
+36. ``make drc-extra DRC_VARIANT=eco`` on the 120 MHz GDS: the extra
+    rules without latch-up, tiled, give no marker (12,671 s, peak
+    6.8 GB); the rule tables ended with the angle table killed by the
+    machine's memory limit beside the base sign-off of run 87, and the
+    target failed on it (run 92 made the tables again).
+37. ``make drc-extra DRC_PARTS=extra`` on the base GDS: no marker
+    (12,685 s, eight windows, peak 6.5 GB).
+38. ``make drc-latchup`` on the base GDS, ended by the machine's memory
+    limit after 4,707 s beside the meco sign-off of run 89; not run again.
+39. ``make drc-latchup LU_THREADS=8`` on the 120 MHz GDS: LU.a, LU.c,
+    LU.c1, LU.d and LU.d1 with no marker (5,470 s, peak 9.9 GB).
+40. The rule tables alone on the 120 MHz GDS again: 38 of 38 tables
+    ended; 9,216 off-grid Metal1 pin markers inside the kit's SRAMs,
+    TM2.c and AFil.g, as on the base and meco GDS (4,421 s).
 
 Runs 55 to 92 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run, and the meco runs on the netlist of the
