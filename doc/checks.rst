@@ -207,3 +207,23 @@ of cells and 1.376 mm2 of macros in a core of 5.485 mm2) and an outline of
 2,867.52 x 1,912.68 um (1.4992). The ``clk_core`` skew was 0.146 ns at the
 typical corner and 0.102 ns at the fast corner, and the ``clk_link`` skew was
 25 ps or less.
+
+6 Corner order of the timing models
+===================================
+
+A timing model written with several corners loaded can carry the slow
+corner's clock-to-output delays in its fast model, and a chip that reads
+it then misses hold at the block's outputs. ``checks/view_corners.py``
+reads the slow, typical and fast models of one database and requires,
+for every output and every clock that launches it, that the smallest
+clock-to-output delay falls from the slow to the typical to the fast
+model. The three models must hold the same arcs, and at least one; a
+model without such an arc, or one that can't be read, fails with status 2.
+``make views-check`` runs it on each database after timing the models,
+and then runs it again with the slow model given as the fast one, which
+must fail.
+
+On the views of release 3.0 (run 95, on the views of run 74) all three
+databases passed with 48 clock-to-output arcs and a largest fast-to-slow
+ratio of 0.414. With the slow model as the fast one, all 48 arcs were out
+of order and the check failed; a file without arcs ended with status 2.

@@ -209,9 +209,9 @@ whole block, and the chip may route over the block on TopMetal2 only.
 8 Timing models
 ===============
 
-``make views`` writes the hand-off views of both databases under
-``build/views/base`` and ``build/views/eco``. The files of each database
-are listed in the following table.
+``make views`` writes the hand-off views of the three databases under
+``build/views/base``, ``build/views/eco`` and ``build/views/meco``. The
+files of each database are listed in the following table.
 
 ==========================================  ==============================================
 File                                        Content
@@ -227,9 +227,11 @@ lc3e_func.sdc, lc3e_shift.sdc               constraints of each mode, at the slo
 
 Each Liberty model is written in a session of its own, with the cell
 libraries and parasitics of one corner and the period of its database, so
-the fast model carries no slow delays. In the base views of run 48 the
+the fast model carries no slow delays. In the views of run 74 the
 clock-to-output delay of ``m_axis_tvalid`` at the smallest table entry is
-1.27 ns slow, 0.77 ns typical and 0.49 ns fast. The
+1.33 ns slow, 0.81 ns typical and 0.52 ns fast in each of the three
+databases, and ``make views-check`` found every output's smallest
+clock-to-output delay in corner order (run 95). The
 models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` are held
 there by case analysis, so they carry no timing arcs. Path exceptions
 given with ``-through`` or ``-to`` are left out of the models, so a model
@@ -237,7 +239,8 @@ may be tighter than the block. Every path through an SRAM macro rests on
 the SRAMs' Liberty views, which are the kit's abstract models, so its
 figures are estimates. ``make views-check`` reads each model back with the
 abstract and times it in a small top. It found the 98 signal pins in both
-files and timed 94 paths at every corner of both databases (run 48).
+files and timed 94 paths at every corner of the three databases (runs 74
+and 95).
 
 9 Metal fill
 ============
