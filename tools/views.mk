@@ -83,7 +83,11 @@ $(foreach v,$(VIEWS_VARIANTS),$(eval $(call VIEWS_VARIANT,$(v),$(VIEWS_RESULTS)/
 # ============================================================================
 
 # Each Liberty model with the abstract in an open OpenROAD, timed at its
-# ports inside a small top. Any error, or no path, fails the check.
+# ports inside a small top. Any error, or no path, fails the check. Then the
+# three models of a database must follow their corners: every output's
+# smallest clock-to-output delay falls from slow to typical to fast, which
+# a model written with another corner loaded breaks; the slow model given as
+# the fast one must fail that check.
 VIEWS_CHECKER ?= openroad
 
 views-check: views
@@ -101,4 +105,9 @@ views-check: views
 	    grep -q '^views-check: .* setup .* hold' $$log || { echo "views-check: $$variant $$corner gave no slack"; exit 1; }; \
 	    grep '^views-check:' $$log; \
 	  done; \
+	  python3 checks/view_corners.py $$dir/lc3e_slow.lib $$dir/lc3e_typical.lib $$dir/lc3e_fast.lib \
+	    || { echo "views-check: $$variant models out of corner order"; exit 1; }; \
+	  python3 checks/view_corners.py $$dir/lc3e_slow.lib $$dir/lc3e_typical.lib $$dir/lc3e_slow.lib \
+	    > $$dir/check/corners_bad.log; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "views-check: the slow model given as the fast one gave status $$status, not 1"; exit 1; }; \
 	done
