@@ -114,9 +114,15 @@ Nets rerouted            5                       not counted
 =======================  ======================  =========================
 
 The frozen check counts five rerouted nets, where the round removed the
-wires of four; which net the router changed beside them was not looked
-into. The fill and the filler cells, taken out and laid again, are counted
-by neither.
+wires of four. The router changed no other net: the two DEFs differ in the
+wiring of those four nets (``_045862_``, ``_045865_``, ``_063095_``,
+``_063097_``, the pins of the resized ``_131782_``), in the filler cells
+beside it and in the metal fill, which the round takes out and draws
+again. The fifth item of the count is the fill, found by elimination in
+release 3.0 (``flow/def_nets.py`` on the DEFs of this sign-off, and on
+those of two later ones, each one more than its nets; section 16 of
+``runs/r18_release3.rst``). The ECO budget check counts the one resized
+cell and no net.
 
 5 Left open
 ===========

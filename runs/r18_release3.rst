@@ -80,8 +80,8 @@ removed the wires of four. The two DEFs of runs 51 and 52 differ in
 exactly four nets (``_045862_``, ``_045865_``, ``_063095_``,
 ``_063097_``, the four pins of the resized ``_131782_``), in the filler
 cells next to it and in the metal fill, which the round draws again; the
-special nets are the same. Sign-off names no net, so the fifth is taken
-to be the fill, which was not confirmed. The DEFs that sign-off itself
+special nets are the same. Sign-off names no net; section 16 shows by
+elimination that the fifth is the fill. The DEFs that sign-off itself
 wrote for its frozen check of run 52 (the start and the final database)
 give the same picture, compared net by net in the release 3.0 session:
 the wiring of the same four nets differs, the fill shapes differ (in
@@ -91,7 +91,8 @@ the 120 MHz database's in 35 nets, 17 of them new, and in the fill, and
 sign-off counts 36 rerouted nets (run 80). The 120 MHz database of
 release 3.0 does not: its DEF differs from the base's in the 512 nets
 whose wires the taken-back repair removed (section 8), and sign-off
-counts 203, so its count is not a count of nets whose DEF text differs.
+counts 203, so its count is not a count of nets whose DEF text differs
+(section 16).
 
 3 Metal-only change
 ===================
@@ -502,3 +503,46 @@ check, run 88), and the layout adds no shapes on those layers beyond its
 cells, so the same result is expected on the base, which was not shown
 by a run.
 
+
+16 The fifth rerouted net
+=========================
+
+``flow/def_nets.py`` compares the NETS sections of two DEFs net by net:
+whose text differs, whose connections differ, and whose set of wires, vias
+and patches differs whatever the order in which the DEF writes them. It
+also compares the special nets and the fill as sets of shapes. It was run
+on the start and final DEFs that sign-off's frozen check wrote for three
+comparisons: release 2.0's ECO database against its base (run 52's
+DEFs), release 3.0's 120 MHz database against the base (run 70), and the
+meco database against the 120 MHz database (run 94, the frozen check
+alone on the working build of 47aab29, whose DEFs are those of runs 87 to
+89). The results are listed in the following table.
+
+==================================  ===========  ===========  ===========
+Figure                              Release 2.0  120 MHz      meco
+==================================  ===========  ===========  ===========
+nets whose DEF text differs         4            512          18
+nets whose wiring differs           4            202          18
+nets whose wiring differs in        0            310          0
+order only
+new nets                            0            0            17
+nets rerouted, by sign-off          5            203          36
+special nets                        equal        equal        equal
+fill shapes only in start, final    6, 6         472, 465     615, 444
+==================================  ===========  ===========  ===========
+
+In each comparison sign-off's count is one more than the new nets and the
+nets whose wiring differs. Outside the NETS section, the two DEFs of each
+pair differ only in the fill (and, in release 2.0, in the filler cells
+beside the resized cell); pins, blockages, vias, special nets and, in
+release 3.0, the components are equal. No net outside those counted
+differs in any way, so the one more is the fill, which the round and the
+metal-only change each draw again on the layers that they route and which
+the count takes as one item. Sign-off names no net, so this rests on the
+DEFs alone. The 120 MHz database's count of 203 takes no net whose wires
+were written again in another order (310 of the 512 nets whose wires the
+repair removed came back as before).
+
+``def_nets.py`` ends with status 2 on a NETS line that it can't parse and
+on a section whose net count differs from its header; both were seen on
+small planted DEFs.

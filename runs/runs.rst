@@ -109,6 +109,8 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 90      7f0796b        DRC, latch-up     n/a          n/a        n/a          n/a       (38)      n/a         R18
 91      7f0796b        DRC, latch-up     n/a          n/a        n/a          n/a       (39)      n/a         R18
 92      7f0796b        DRC, tables       n/a          n/a        n/a          n/a       (40)      n/a         R18
+94      47aab29        sign-off, meco    n/a          n/a        n/a          n/a       n/a       n/a         (41)
+95      ee30a68        views             n/a          n/a        n/a          n/a       n/a       n/a         (42)
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -228,10 +230,16 @@ Notes to the table:
 40. The rule tables alone on the 120 MHz GDS again: 38 of 38 tables
     ended; 9,216 off-grid Metal1 pin markers inside the kit's SRAMs,
     TM2.c and AFil.g, as on the base and meco GDS (4,421 s).
+41. The frozen check alone on the meco database: 13 of 13 items passed,
+    36 nets rerouted, as in run 89. Its DEFs are compared in R18,
+    section 16.
+42. ``make views-check`` on the views of run 74, with the corner-order
+    check of ``checks/view_corners.py``: 48 clock-to-output arcs in
+    corner order in each of the three databases.
 
-Runs 55 to 92 were made on the frozen netlist of b105c1c, whose synthesis
+Runs 55 to 95 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run, and the meco runs on the netlist of the
-patched copy of ``stream_in``. Runs 55 to 77, 81 to 86 and 90 to 92 were
+patched copy of ``stream_in``. Runs 55 to 77, 81 to 86 and 90 to 95 were
 made on the working build of the commit named, runs 78 to 80 by ``make
 signoff`` from a clean checkout of ebc17d0, and runs 87 to 89 by ``make
 signoff`` from a clean checkout of 7f0796b.
