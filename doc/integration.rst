@@ -284,10 +284,8 @@ The delivered layout has the following open items:
   clean.
 * The kit's rule tables give 9,216 off-grid Metal1 pin markers, all
   inside the kit's SRAM macros, on each of the three databases. The rest
-  of the kit's extra rules, without the latch-up rules, give no marker on
-  any of them. The latch-up rules give no marker on the 120 MHz and
-  ``meco`` databases; on the base of this release they did not run to
-  their end (they gave no marker on the base of release 2.0).
+  of the kit's extra rules, the latch-up rules among them, give no marker
+  on any of them (runs 75, 82, 85, 86, 91 and 93).
 * The block leaves TopMetal2 and Activ under the kit's global densities,
   for the chip's fill (section 9).
 

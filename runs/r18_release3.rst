@@ -404,8 +404,8 @@ The extra rules on the base and the 120 MHz database, and the latch-up
 rules on both, were not run to their end by run 82; on the meco
 database every part ended (runs 75 and 82): a run of the
 extra part takes about 3 hours on this machine, and two of them beside
-a sign-off exceed its memory. Section 15 gives the runs that followed;
-the latch-up rules on the base stand in ``signoff/pending``.
+a sign-off exceed its memory. Section 15 gives the runs that followed,
+which ended every part on the base and the 120 MHz database.
 
 13 Equivalence of the meco netlist, proved
 ==========================================
@@ -482,7 +482,9 @@ Database          Part                    Result                                
 base              extra rules, tiled      0 markers, 267 rules in 8 windows,           86
                                           12,685 s, peak 6.5 GB
 base              latch-up                ended by the memory limit after 4,707 s      90
-                                          beside the meco sign-off; not run again
+                                          beside the meco sign-off
+base              latch-up, 8 threads,    0 markers, 5 rules, 4,270 s, peak 10.1 GB    93
+                  alone
 120 MHz           extra rules, tiled      0 markers, 12,671 s, peak 6.8 GB             85
 120 MHz           rule tables, density    the angle table killed by the memory         85
                                           limit; the target failed on it
@@ -495,13 +497,11 @@ Every database now has its rule tables, density and extra rules without
 latch-up run to their end: the only markers are the 9,216 off-grid Metal1
 pins inside the kit's SRAMs and the chip's global densities TM2.c and
 AFil.g, and every density rule on Metal1 to TopMetal1 passes. The
-latch-up rules ended with no marker on the meco and 120 MHz databases.
-On the base they did not end in this release. The latch-up rules read
-only wells, implants, Activ, GatPoly, Cont and marker layers; the 120 MHz
-database has the base's cells unchanged and unmoved (sign-off's frozen
-check, run 88), and the layout adds no shapes on those layers beyond its
-cells, so the same result is expected on the base, which was not shown
-by a run.
+latch-up rules ended with no marker on the meco and 120 MHz databases
+(runs 82 and 91) and, run again with nothing else on the machine, on the
+base (run 93, on the GDS of the working build of 47aab29, whose DEF
+equals those of runs 78 and 87). Every part of the kit's extra rules has
+now ended on each of the three databases.
 
 
 16 The fifth rerouted net

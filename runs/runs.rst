@@ -109,6 +109,7 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 90      7f0796b        DRC, latch-up     n/a          n/a        n/a          n/a       (38)      n/a         R18
 91      7f0796b        DRC, latch-up     n/a          n/a        n/a          n/a       (39)      n/a         R18
 92      7f0796b        DRC, tables       n/a          n/a        n/a          n/a       (40)      n/a         R18
+93      47aab29        DRC, latch-up     n/a          n/a        n/a          n/a       0 (43)    n/a         R18
 94      47aab29        sign-off, meco    n/a          n/a        n/a          n/a       n/a       n/a         (41)
 95      ee30a68        views             n/a          n/a        n/a          n/a       n/a       n/a         (42)
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
@@ -236,6 +237,9 @@ Notes to the table:
 42. ``make views-check`` on the views of run 74, with the corner-order
     check of ``checks/view_corners.py``: 48 clock-to-output arcs in
     corner order in each of the three databases.
+43. ``make drc-latchup DRC_VARIANT=base LU_THREADS=8`` on the base GDS,
+    alone on the machine: LU.a, LU.c, LU.c1, LU.d and LU.d1 with no
+    marker, 4,270 s, peak 10.1 GB.
 
 Runs 55 to 95 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run, and the meco runs on the netlist of the
