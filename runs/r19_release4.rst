@@ -218,7 +218,37 @@ section 2, keeps 34 tracks over capacity on 30 gcells at its first global
 route: 21 in the same gap with the same users, 7 in the gap between the
 two macros of the middle row and 2 at x 598 um, y 1,246 to 1,260 um. The
 south-west corner of ``u_spec_ram2`` has none. Detailed routing is clean,
-as in release 3.0. The row stays in ``signoff/pending``.
+as in release 3.0.
+
+Two more attempts were made on run 101's netlist and outline, each
+judged at the first global route in a scratch copy of 20c4cc8's flow
+(runs 116 to 118, 4 threads, about two minutes each from the floorplan).
+The unchanged copy (run 116) gave run 101's first global route again, 34
+tracks on 30 gcells, with the same 79 spare groups.
+
+The second attempt (run 117) treated the gap as the spectrum channel is
+treated: a soft blockage from the east end of ``u_spec_ram3`` to
+``u_fbuf_ram0`` over the height where the two face each other (x 1,923.68
+to 2,064.96 um, y 653.94 to 806.03 um), its rows removed and no Metal2
+reserve for pins in it. The gap then kept 6 tracks over, at its south
+mouth, but the whole rose to 210 tracks on 146 gcells: 106 at the west end
+of ``u_spec_ram0``'s north edge (x 500 to 800 um, y 1,200 to 1,500 um) and
+98 at both mouths of the spectrum channel, with ``u_tns`` and ``u_sns``
+first among the named users. The spare lattice also moved, to 86 groups of
+1,118 cells. The nets that cross the middle rows took the next narrow
+crossing.
+
+The third attempt (run 118) kept the floorplan and asked more of the
+placer's own congestion loop. In run 116 the placer's last routing
+estimate left its top 1 % of gcells at 1.105 of its target demand, so the
+swelling of cells stopped short. With ``GLOBAL_PLACEMENT_ARGS`` set to
+``-routability_target_rc_metric 0.9``, the placer's estimate came down
+(1.177 of 0.9 in its last round), but the first global route overflowed by
+532 tracks on 325 gcells, 474 of them in the east gap again (x 1,800 to
+2,200 um, y 600 to 800 um), where ``u_tns`` nets are named 1,550 times.
+How TNS splits over the lower pair sets the overflow, and neither the gap
+nor the placer's estimate controls that split. Neither change was kept.
+The row stays in ``signoff/pending`` with run 101's 34 tracks.
 
 6 Power at the 48 kHz pace
 ==========================
@@ -299,8 +329,8 @@ their place: ``make eco-budget`` (0 of 109,195 counted cells changed),
 ``make frozen-layout`` (macros, grid, pins and die as the base's) and
 ``make eco-gds-same``, each with its planted counterpart, all passing in
 run 111 but the last, which was run on the working build. The same
-sign-off on the working build with those rows (run 112) gave the verdict
-of section 9. Every other item of the 120 MHz database passed: setup
+sign-off on the working build with those rows (run 112) gave
+``SIGNOFF OPEN lc3e-eco: 29 passed; open: frozen, goals``. Every other item of the 120 MHz database passed: setup
 +0.293 ns at 8.333 ns, hold +0.119 ns, 41.93 mW and 54,701 nJ on the
 workload (goal 64,000 nJ), IR drop 0.047 %. The project's steps of run 111
 passed, among them the equivalence of round 1's netlist with the RTL::
@@ -310,6 +340,16 @@ passed, among them the equivalence of round 1's netlist with the RTL::
 and the clock gate checks of ``tests/gating``. The worst enable slack of a
 clock gate at 8.333 ns is +1.482 ns (``u_qspec_ram.u_cg_request``) and the
 worst reset recovery +1.494 ns (``make gate-timing``).
+
+The frozen check was tried again on the same two databases, with the same
+sign-off command (version 1.6d), by ``signoff run signoff/lc3e.toml -D
+variant=eco --only frozen`` (run 115). It stopped in the same way, in
+16 s::
+
+    OPEN  frozen       0 of 1 items passed, 16 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+
+so the two ``tool:`` rows stay.
 
 8 Tests of the gates
 ====================

@@ -131,6 +131,10 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 112     d0b3733        sign-off, ECO     +0.293 (47)  0          +0.119       n/a       0 (3)     1.69        R19
 113     d0b3733        DRC, extra rules  n/a          n/a        n/a          n/a       (48)      n/a         R19
 114     d0b3733        DRC, latch-up     n/a          n/a        n/a          n/a       0         n/a         R19
+115     d0b3733        sign-off, frozen  n/a          n/a        n/a          n/a       n/a       n/a         R19 (49)
+116     20c4cc8        global route      n/a          n/a        n/a          34        n/a       1.66        R19
+117     working tree   global route      n/a          n/a        n/a          210 (50)  n/a       1.65        R19
+118     working tree   global route      n/a          n/a        n/a          532 (51)  n/a       1.66        R19
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -270,6 +274,11 @@ Notes to the table:
     unchanged database (R19, section 7).
 48. The rule tables: 9,216 off-grid Metal1 pin markers inside the kit's
     SRAMs, TM2.c and AFil.g; the extra rules without latch-up, tiled: 0.
+49. The frozen check alone, tried again on the databases of runs 110
+    and 111: it stopped as in run 111.
+50. 20c4cc8's flow with a soft blockage, no rows and no Metal2 reserve
+    in the gap east of ``u_spec_ram3``.
+51. 20c4cc8's flow with the placer's routability target at 0.9.
 
 Runs 96 to 114 were made on the gated RTL of release 4.0, whose synthesis
 is the same from 50eb50c on (81,732 cells), on the working build of the
@@ -281,6 +290,12 @@ is byte-identical to that of run 101. A full
 sign-off of run 97 and a first ``make signoff`` from a clean checkout of
 d0b3733 were stopped, the first when the tree bound changed and the
 second when the disk filled; neither is counted.
+
+Run 115 was made on the working build of 20c4cc8, which holds the
+databases of runs 110 and 111 byte for byte. Runs 116 to 118 were made
+in scratch copies of 20c4cc8 on the netlist of run 101, each from an
+empty build folder to the first global route; the area there is the
+placer's movable area.
 
 Runs 55 to 95 were made on the frozen netlist of b105c1c, whose synthesis
 is byte-identical in every run, and the meco runs on the netlist of the
