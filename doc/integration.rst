@@ -290,7 +290,8 @@ The delivered layout has the following open items:
 
 * The first global route of the base keeps 34 tracks over capacity, on
   30 gcells at the east end of the middle macro row, where the TNS unit's
-  nets cross between its two halves. Detailed routing is clean.
+  nets cross between its two halves. Detailed routing is clean. Three
+  attempts on this base moved the overflow or raised it.
 * The kit's extra DRC rules run outside sign-off and are recorded in
   ``signoff/pending`` with what ended on the release 4.0 databases.
 * The block leaves TopMetal2 and Activ under the kit's global densities,
