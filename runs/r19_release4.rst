@@ -403,7 +403,20 @@ drc-latchup LU_THREADS=8``) gave no marker on LU.a, LU.c, LU.c1, LU.d and
 LU.d1, in 4,505 s at 10.1 GB.
 
 The 120 MHz GDS holds the same records as the base's apart from their
-dates (section 7), so neither part was run on it again.
+dates (section 7). Both parts were run on it too, side by side on the
+working build of 20c4cc8 (runs 119 and 120, ``make drc-extra
+DRC_VARIANT=eco`` and ``make drc-latchup DRC_VARIANT=eco
+LU_THREADS=4``). The rule tables gave the same three rules with the same
+counts as the base, in 3,716 s::
+
+    AFil.g                          1
+    TM2.c                           1
+    metal1_pin_Offgrid           9216
+
+The extra rules without latch-up gave no marker, all eight windows ending
+with status 0, in 971 to 1,316 s each and 9,149 s in all, at 6.8 GB at
+most. The latch-up rules gave no marker on LU.a, LU.c, LU.c1, LU.d and
+LU.d1, in 7,039 s at 4 threads and 8.7 GB.
 
 Not run in this release: a whole 10 ms frame traced at the pace (section
 6 takes the frame's tail as waiting) and the power at the pace on the 120

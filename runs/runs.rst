@@ -135,6 +135,8 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 116     20c4cc8        global route      n/a          n/a        n/a          34        n/a       1.66        R19
 117     working tree   global route      n/a          n/a        n/a          210 (50)  n/a       1.65        R19
 118     working tree   global route      n/a          n/a        n/a          532 (51)  n/a       1.66        R19
+119     d0b3733        DRC, extra rules  n/a          n/a        n/a          n/a       (52)      n/a         R19
+120     d0b3733        DRC, latch-up     n/a          n/a        n/a          n/a       0         n/a         R19
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -279,6 +281,8 @@ Notes to the table:
 50. 20c4cc8's flow with a soft blockage, no rows and no Metal2 reserve
     in the gap east of ``u_spec_ram3``.
 51. 20c4cc8's flow with the placer's routability target at 0.9.
+52. On the 120 MHz GDS, as (48): the same markers in the rule tables,
+    0 in the extra rules without latch-up.
 
 Runs 96 to 114 were made on the gated RTL of release 4.0, whose synthesis
 is the same from 50eb50c on (81,732 cells), on the working build of the
@@ -291,8 +295,8 @@ sign-off of run 97 and a first ``make signoff`` from a clean checkout of
 d0b3733 were stopped, the first when the tree bound changed and the
 second when the disk filled; neither is counted.
 
-Run 115 was made on the working build of 20c4cc8, which holds the
-databases of runs 110 and 111 byte for byte. Runs 116 to 118 were made
+Runs 115, 119 and 120 were made on the working build of 20c4cc8, whose
+databases are byte-identical to those of runs 110 and 111. Runs 116 to 118 were made
 in scratch copies of 20c4cc8 on the netlist of run 101, each from an
 empty build folder to the first global route; the area there is the
 placer's movable area.
