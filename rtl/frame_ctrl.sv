@@ -14,8 +14,10 @@ module frame_ctrl #(
     input  logic [8:0]           frame_base,
     input  logic [8:0]           frame_budget0,
     input  logic [8:0]           frame_budget1,
+    output logic                 frame_taken,
     output logic                 frame_release,
     output logic                 frame_dropped,
+    output logic                 frame_flushed,
     output logic                 encoder_idle,
     input  logic                 commit_start,
     output logic                 commit_done,
@@ -78,6 +80,7 @@ module frame_ctrl #(
     logic [8:0] pending_budget1;
     logic [8:0] budget1;
     logic       slot1;
+    logic       flushed;
 
     // stage completion within CODE
     logic ltpf_seen;
@@ -120,6 +123,7 @@ module frame_ctrl #(
             pending_budget1 <= '0;
             budget1 <= '0;
             slot1 <= 1'b0;
+            flushed <= 1'b0;
             channel <= 1'b0;
             pcm_base <= '0;
             nbytes <= '0;
@@ -128,8 +132,10 @@ module frame_ctrl #(
             pcm_clear <= 1'b0;
             pitch_clear <= 1'b0;
             commit_done <= 1'b0;
+            frame_taken <= 1'b0;
             frame_release <= 1'b0;
             frame_dropped <= 1'b0;
+            frame_flushed <= 1'b0;
             mdct_start <= 1'b0;
             sns_start <= 1'b0;
             tns_start <= 1'b0;
@@ -143,8 +149,10 @@ module frame_ctrl #(
             coder_seen <= 1'b0;
         end else begin
             commit_done <= 1'b0;
+            frame_taken <= 1'b0;
             frame_release <= 1'b0;
             frame_dropped <= 1'b0;
+            frame_flushed <= 1'b0;
             mdct_start <= 1'b0;
             sns_start <= 1'b0;
             tns_start <= 1'b0;
@@ -185,11 +193,14 @@ module frame_ctrl #(
                 end
 
                 // Frames that find no free slot, or the hand-off still
-                // flushing, are dropped and counted.
+                // flushing, are dropped and counted. The stream input holds
+                // the next frame's first beat until one of the two pulses.
                 CHECK: begin
                     pending <= frame_valid;
+                    flushed <= 1'b0;
                     if (frames_fit) begin
                         state <= MDCT;
+                        frame_taken <= 1'b1;
                         channel <= 1'b0;
                         pcm_base <= pending_base;
                         nbytes <= pending_budget0;
@@ -253,13 +264,18 @@ module frame_ctrl #(
                     end
                 end
 
+                // A channel frame that meets a hand-off flush is not pushed
+                // but dropped; its PCM frame is counted once as dropped. A
+                // full queue is waited for.
                 PUSH: begin
-                    if (desc_ready) begin
+                    if (desc_ready | ~handoff_ready) begin
                         desc_push <= 1'b0;
                         if (channel) begin
                             state <= IDLE;
                             frame_release <= 1'b1;
+                            frame_flushed <= flushed | ~handoff_ready;
                         end else begin
+                            flushed <= ~handoff_ready;
                             state <= MDCT;
                             channel <= 1'b1;
                             nbytes <= budget1;

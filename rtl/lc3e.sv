@@ -145,8 +145,10 @@ module lc3e #(
     logic [8:0]   frame_base;
     logic [8:0]   frame_budget0;
     logic [8:0]   frame_budget1;
+    logic         frame_taken;
     logic         frame_release;
     logic         frame_dropped;
+    logic         frame_flushed;
     logic         encoder_idle;
     logic         commit_start;
     logic         commit_done;
@@ -430,8 +432,10 @@ module lc3e #(
         .frame_base(frame_base),
         .frame_budget0(frame_budget0),
         .frame_budget1(frame_budget1),
+        .frame_taken(frame_taken),
         .frame_release(frame_release),
         .frame_dropped(frame_dropped),
+        .frame_flushed(frame_flushed),
         .encoder_idle(encoder_idle),
         .commit_start(commit_start),
         .commit_done(commit_done),
@@ -450,8 +454,10 @@ module lc3e #(
         .frame_base(frame_base),
         .frame_budget0(frame_budget0),
         .frame_budget1(frame_budget1),
+        .frame_taken(frame_taken),
         .frame_release(frame_release),
         .frame_dropped(frame_dropped),
+        .frame_flushed(frame_flushed),
         .encoder_idle(encoder_idle),
         .commit_start(commit_start),
         .commit_done(commit_done),

@@ -41,8 +41,10 @@ module stream_in #(
     output logic [8:0]           frame_base,
     output logic [8:0]           frame_budget0,
     output logic [8:0]           frame_budget1,
+    input  logic                 frame_taken,
     input  logic                 frame_release,
     input  logic                 frame_dropped,
+    input  logic                 frame_flushed,
     input  logic                 encoder_idle,
     output logic                 commit_start,
     input  logic                 commit_done,
@@ -211,6 +213,7 @@ module stream_in #(
     logic [8:0]  sample;
     logic        frame_pending;
     logic        frame_ending;
+    logic        frame_open;
     logic [15:0] dropped_count;
     logic [15:0] coded_count;
     logic [2:0]  status_word;
@@ -243,7 +246,7 @@ module stream_in #(
         if (head_valid) begin
             case (state)
                 S_DISCARD: pop = 1'b1;
-                S_START:   pop = head_user ? config_clear : (~committed | write_free);
+                S_START:   pop = head_user ? config_clear : (~committed | (write_free & ~frame_open));
                 S_PCM:     pop = ~pcm_wait;
                 S_PAYLOAD: pop = 1'b1;
                 default:   pop = 1'b0;
@@ -396,6 +399,11 @@ module stream_in #(
 
                 default: state <= S_DISCARD;
             endcase
+            // A frame that the encoder drops gives its place back. The
+            // next frame's first beat waits for this decision.
+            if (frame_dropped) begin
+                write_base <= frame_base;
+            end
         end
     end
 
@@ -459,6 +467,7 @@ module stream_in #(
             pcm_final <= 1'b0;
             frame_valid <= 1'b0;
             frame_ending <= 1'b0;
+            frame_open <= 1'b0;
             frame_pending <= 1'b0;
             frame_base <= 9'd0;
             frame_budget0 <= BUDGET_RESET;
@@ -474,6 +483,7 @@ module stream_in #(
             frame_valid <= pcm_en & pcm_ready & pcm_final;
             frame_ending <= frame_accept | (frame_ending & ~(pcm_en & pcm_ready & pcm_final));
             frame_pending <= frame_valid | (frame_pending & ~frame_release & ~frame_dropped);
+            frame_open <= frame_accept | (frame_open & ~frame_taken & ~frame_dropped);
             if (frame_accept) begin
                 frame_base <= write_base;
                 frame_budget0 <= start_budget0;
@@ -512,7 +522,7 @@ module stream_in #(
     logic [1:0]  drop_events;
     logic [16:0] dropped_sum;
 
-    assign drop_events = {1'b0, own_drop} + {1'b0, frame_dropped};
+    assign drop_events = {1'b0, own_drop} + {1'b0, frame_dropped | frame_flushed};
     assign dropped_sum = {1'b0, dropped_count} + {15'd0, drop_events};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -528,7 +538,7 @@ module stream_in #(
             if ((state == S_COMMIT) & commit_done) begin
                 coded_count <= 16'd0;
             end else begin
-                coded_count <= coded_count + {15'd0, frame_release & ~frame_dropped};
+                coded_count <= coded_count + {15'd0, frame_release & ~frame_dropped & ~frame_flushed};
             end
         end
     end

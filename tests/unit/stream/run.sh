@@ -68,7 +68,7 @@ run bad_compare FAIL +prefix="$CASES/boot" +case="$CASES/config" +bad=compare
 run bad_pcm FAIL +prefix="$CASES/boot" +case="$CASES/config" +bad=pcm
 run bad_stable FAIL +sweep=9 +bad=stable
 run bad_reset FAIL +sweep=9 +bad=reset
-run bad_slots FAIL +sweep=27 +bad=slots
+run bad_slots FAIL +sweep=54 +bad=slots
 run bad_duplicate FAIL +sweep=9 +bad=duplicate
 run bad_flush FAIL +sweep=9 +bad=flush
 run bad_budget FAIL +prefix="$CASES/boot" +case="$CASES/config" +bad=budget

@@ -120,8 +120,10 @@ module tb_stream;
     logic [8:0]  frame_base;
     logic [8:0]  frame_budget0;
     logic [8:0]  frame_budget1;
+    logic        frame_taken;
     logic        frame_release;
     logic        frame_dropped;
+    logic        frame_flushed;
     logic        encoder_idle;
     logic        commit_start;
     logic        commit_done;
@@ -157,7 +159,8 @@ module tb_stream;
         .desc_push(si_push), .desc(si_desc), .desc_ready(si_ready), .handoff_ready(handoff_ready),
         .frame_valid(frame_valid), .frame_base(frame_base),
         .frame_budget0(frame_budget0), .frame_budget1(frame_budget1),
-        .frame_release(frame_release), .frame_dropped(frame_dropped), .encoder_idle(encoder_idle),
+        .frame_taken(frame_taken), .frame_release(frame_release), .frame_dropped(frame_dropped),
+        .frame_flushed(frame_flushed), .encoder_idle(encoder_idle),
         .commit_start(commit_start), .commit_done(commit_done), .perf_counts(perf_counts)
     );
 
@@ -323,6 +326,7 @@ module tb_stream;
     int         frame_tag;
     int         case_frames [2];
     bit         fc_ignore_slots;
+    bit         channel_flushed;
 
     assign encoder_idle = ~fc_busy & (pending_base.size() == 0);
 
@@ -337,8 +341,11 @@ module tb_stream;
     task automatic fc_clear();
         fc_push = 1'b0;
         packer_en = 1'b0;
+        frame_taken = 1'b0;
         frame_release = 1'b0;
         frame_dropped = 1'b0;
+        frame_flushed = 1'b0;
+        channel_flushed = 1'b0;
         commit_done = 1'b0;
         fc_busy = 1'b0;
         pending_base.delete();
@@ -382,9 +389,15 @@ module tb_stream;
         fc_desc = {1'b0, channel[0], 8'(100 * slot), 7'(words + (bad == "tlast" ? 1 : 0)), 9'(nbytes), 16'(tag)};
         forever begin
             bit taken;
+            bit flushed;
             taken = fc_ready;
+            flushed = ~handoff_ready;
             @(negedge clk_core);
             if (taken) begin
+                break;
+            end
+            if (flushed) begin
+                channel_flushed = 1'b1;
                 break;
             end
         end
@@ -430,9 +443,14 @@ module tb_stream;
                 end
                 if (fc_ignore_slots || ((~slot_busy[0] | ~slot_busy[1]) & (~slot_busy[2] | ~slot_busy[3])
                                         & handoff_ready)) begin
+                    frame_taken = 1'b1;
+                    @(negedge clk_core);
+                    frame_taken = 1'b0;
+                    channel_flushed = 1'b0;
                     code_channel(0, slot0, budget0);
                     code_channel(1, slot1, budget1);
                     frame_release = 1'b1;
+                    frame_flushed = channel_flushed;
                 end else begin
                     if ($test$plusargs("verbose")) begin
                         $display("%0t ps: frame dropped, slot_busy %b, handoff_ready %b",
@@ -444,6 +462,7 @@ module tb_stream;
                 @(negedge clk_core);
                 frame_release = 1'b0;
                 frame_dropped = 1'b0;
+                frame_flushed = 1'b0;
                 fc_busy = 1'b0;
             end
         end
