@@ -60,12 +60,12 @@ pnr-inputs: $(SYNTH_NETLIST)
 
 # Each step runs even when an earlier one failed, where it can, and the last
 # line counts them.
-TEST_STEPS := tables bench fourstate place place-check eq early layout-check macro-registers scan-shift \
-              gate-table gating
+TEST_STEPS := tables bench drops fourstate place place-check eq early layout-check macro-registers \
+              scan-shift gate-table gating
 
 .PHONY: test-tables test-bench test-place test-place-check test-eq test-early test-layout-check \
         test-macro-registers test-fourstate test-scan-shift test-targets test-gate-table gate-table \
-        test-gating
+        test-gating test-drops
 
 # no control output is unknown after reset, and an RTL copy without one reset fails
 test-fourstate:
@@ -87,6 +87,11 @@ test-tables:
 	cd model && ! python3 check_tables.py --plant > /dev/null
 test-bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
+
+# dropped frames and link-reset flushes, each test also failing on the RTL
+# before their mend
+test-drops:
+	BUILD=$(abspath $(BUILD))/drops bash tests/drops/run.sh
 
 test-place:
 	$(MAKE) place

@@ -55,8 +55,8 @@ the port for the whole reset. The first beat of the next host sequence is
 offered in the first cycle after ``core_rst_n`` rises. Around a link reset
 the host holds back the first and the last beat of PCM frames until 64
 ``clk_link`` cycles after the release, because a frame that ends on the
-input while the hand-off is flushed is dropped and would shift the sample
-count of the model.
+input while the hand-off is flushed is dropped, and the model, which has no
+cycle timing, cannot tell which frames the flush meets.
 
 1.3 Stream output
 -----------------
@@ -512,3 +512,34 @@ of its clock, which a stuck enable gives, and its planted counterpart holds
 the enable of ``u_win_ram``'s read gate high. A gate that opens more often
 than it needs, but not always, is seen only in the open shares and in the
 sign-off power figure.
+
+9 Dropped-frame and flush tests
+===============================
+
+The testbench ``tests/drops/lc3e_drops_tb.sv`` boots the block like this
+testbench and checks at the ports how frames are dropped by the encoder and
+by a link-reset flush (interface, sections 3.2 and 4.2). It compares every
+packet with the reference model, which is told the fate of each frame,
+sequence numbers included (``tests/drops/README.rst``). ``make test-drops``
+runs each test on the present RTL and on the RTL of 46f6182, from before
+these rules were mended, with the results of the following table.
+
+===================  ===========================================================  =========  ===========
+Test                 Sequence                                                     Present    46f6182
+===================  ===========================================================  =========  ===========
+encoder_drops        ``m_axis_tready`` held 0, five frames back to back, frames   passes     fails
+                     2 to 4 dropped, then frame 5 coded against frame 1
+no_gap_after_drop    frame 3 follows the dropped frame 2 with no idle cycle and   passes     fails
+                     is coded against frame 1
+flush_during_coding  link reset of 40,000 cycles while frame 0 is coded, frame 1  passes     fails
+                     ends during it and is dropped, frame 2 coded after frame 0
+flush_splits_frame   channel 0 of frame 1 finishes in the flush and is dropped,   passes     fails
+                     channel 1 is sent
+===================  ===========================================================  =========  ===========
+
+The tests have known limits. The reset of ``flush_splits_frame`` is placed
+from the measured delays of the frame before, so it relies on a similar
+coding time (about 370 cycles apart, against a margin of 1,000). The wait
+of the first beat of a frame for the encoder's decision is not timed at the
+ports, only seen through the coding of the next frame. Every test uses one
+signal at 100-byte budgets.

@@ -10,6 +10,10 @@ from memories import Memories
 STAGES = ("mdct", "sns", "tns", "rate_loop", "ltpf", "coder", "packer")
 TABLE_STAGES = ("mdct", "sns", "tns", "ltpf", "rate_loop", "coder")
 
+# what the encoder does with a complete PCM frame, besides coding it in full
+FRAME_CODED = "coded"
+FRAME_DROPPED = "dropped"
+
 
 def stage(name):
     try:
@@ -56,6 +60,7 @@ class Encoder:
         self.sequence = {"status": 0, 0: 0, 1: 0}
         self.output = []
         self.frame_log = []
+        self.fates = []
         self.core_reset()
 
     # what a core reset clears; tables, memories and the link side stay
@@ -72,6 +77,13 @@ class Encoder:
 
     def link_reset(self):
         self.sequence = {"status": 0, 0: 0, 1: 0}
+
+    # The fate of each coming complete PCM frame, in order: FRAME_CODED,
+    # FRAME_DROPPED when the encoder can't take it, or a tuple of the
+    # channels whose coded frame a link-reset flush drops. Frames past the
+    # list are coded.
+    def plan(self, *fates):
+        self.fates.extend(fates)
 
     def run(self, beats):
         for beat in beats:
@@ -125,17 +137,24 @@ class Encoder:
         self.mem.pcm_set(0, sample, tdata & 0xFFFF)
         self.mem.pcm_set(1, sample, (tdata >> 16) & 0xFFFF)
         if tlast:
-            if index == packets.FRAME_BEATS - 1:
-                self.code_frame()
-                self.frame_number += 1
-            else:
+            if index != packets.FRAME_BEATS - 1:
                 self.dropped += 1
+            else:
+                fate = self.fates.pop(0) if self.fates else FRAME_CODED
+                if fate == FRAME_DROPPED:
+                    self.dropped += 1
+                else:
+                    self.code_frame(() if fate == FRAME_CODED else tuple(fate))
+                    self.frame_number += 1
             self.finish(False)
         elif index == packets.FRAME_BEATS - 1:
             self.dropped += 1
             self.finish(True)
 
-    def code_frame(self):
+    # A channel in flushed is coded and updates the histories, but its
+    # packet is not sent and takes no sequence number. Its PCM frame then
+    # counts once as dropped and not as coded.
+    def code_frame(self, flushed=()):
         base = (240 * self.frame_number) % 512
         for channel in (0, 1):
             ctx = {
@@ -150,11 +169,15 @@ class Encoder:
             data = self.read_frame(channel, ctx)
             if self.check_frames:
                 self.check_frame(data, ctx)
-            self.emit(packets.frame_packet(channel, self.sequence[channel], data))
-            self.sequence[channel] += 1
+            if channel not in flushed:
+                self.emit(packets.frame_packet(channel, self.sequence[channel], data))
+                self.sequence[channel] += 1
             self.frame_log.append({"frame": self.frame_number, "channel": channel, "ctx": ctx,
-                                   "cycles": cycles})
-        self.coded += 1
+                                   "cycles": cycles, "flushed": channel in flushed})
+        if flushed:
+            self.dropped += 1
+        else:
+            self.coded += 1
 
     # the output reads the frame back from its slot, as port B does
     def read_frame(self, channel, ctx):
