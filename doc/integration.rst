@@ -17,16 +17,16 @@ status packets on an AXI4-Stream master in the ``clk_link`` domain, as the
 OBERLIN-LC3E specification and interface documents describe.
 
 The die measures 2,828.16 x 1,905.12 um. The core measures 2,787.84 x
-1,859.76 um and is placed at 20.16, 22.68 um from the die's south-west
-corner. Positions in this document are given from that corner.
+1,867.32 um and is placed at 20.16, 18.90 um from the die's south-west
+corner, and the standard cells at global placement and the macros take
+57.46 % of it. Positions in this document are given from that corner.
 
 Two databases are delivered. The base is timed with ``clk_core`` at
 115.2 MHz (8.680 ns) for the first stepping, and the ECO database at
 120 MHz (8.333 ns) for the second. The ECO database is the base after the
-scripted timing round, which found every end of the release 4.0 base
-within its margins at 8.333 ns and left the routed database as it was.
+scripted timing round, which resized 16 cells and added one hold buffer.
 Both have the same outline, pins, macros, power grid and clock tree, and
-their netlists are equivalent to the same RTL. Release 4.0 clocks its
+their netlists are equivalent to the same RTL. The block clocks its
 register groups through gates of their own (section 12) and carries the
 discard flag of status word 1 in the RTL (interface, section 5.3).
 
@@ -107,7 +107,8 @@ core_rst_n      The commit, the byte budgets (to 100 bytes), the counters and th
                 input buffer are cleared, and a frame in progress is lost. The
                 host must send a one-beat PCM packet with TLAST afterwards.
 link_rst_n      The packet on ``m_axis`` ends without TLAST and queued packets
-                are dropped. Sequence numbers restart at 0.
+                are dropped. Frames that the flush meets are dropped and
+                counted (interface, section 3.2). Sequence numbers restart at 0.
 ==============  ================================================================
 
 4 Port budgets
@@ -203,8 +204,9 @@ Ring           Metal5, TopMetal1    5.0        \-         around the core, 4.5 u
 
 The chip's grid connects to the block through the TopMetal1 straps. The
 specification allows a static drop of 2 % of the supply on each rail for
-the chip. The block's own worst drop at sign-off was 0.061 % of the supply
-in the base database and 0.064 % in the ECO database (runs 51 and 52). The block therefore uses under a
+the chip. The block's own worst drop at sign-off was 0.052 % of the supply
+in the base database and 0.054 % in the ECO database (runs 123 and 124).
+The block therefore uses under a
 tenth of the 2 % budget and leaves the rest to the chip's grid above it.
 
 7 Routing layers
@@ -236,9 +238,9 @@ lc3e_func.sdc, lc3e_shift.sdc               constraints of each mode, at the slo
 
 Each Liberty model is written in a session of its own, with the cell
 libraries and parasitics of one corner and the period of its database, so
-the fast model carries no slow delays. In the views of run 109 the
+the fast model carries no slow delays. In the views of run 125 the
 clock-to-output delay of ``m_axis_tvalid`` at the smallest table entry is
-1.74 ns slow, 1.06 ns typical and 0.68 ns fast in both databases,
+1.61 ns slow, 0.98 ns typical and 0.63 ns fast in both databases,
 against 1.33, 0.81 and 0.52 ns in release 3.0, and ``make views-check``
 found every output's smallest
 clock-to-output delay in corner order. The
@@ -249,7 +251,7 @@ may be tighter than the block. Every path through an SRAM macro rests on
 the SRAMs' Liberty views, which are the kit's abstract models, so its
 figures are estimates. ``make views-check`` reads each model back with the
 abstract and times it in a small top. It found the 98 signal pins in both
-files and timed 94 paths at every corner of both databases (run 109).
+files and timed 94 paths at every corner of both databases (run 125).
 
 9 Metal fill
 ============
@@ -288,12 +290,14 @@ well keep-outs, which the flow does not draw.
 
 The delivered layout has the following open items:
 
-* The first global route of the base keeps 34 tracks over capacity, on
-  30 gcells at the east end of the middle macro row, where the TNS unit's
-  nets cross between its two halves. Detailed routing is clean. Three
-  attempts on this base moved the overflow or raised it.
-* The kit's extra DRC rules run outside sign-off and are recorded in
-  ``signoff/pending`` with what ended on the release 4.0 databases.
+* The first global route of the base keeps 64 tracks over capacity, on
+  49 gcells at the west edge of the spectrum channel between the two
+  middle macro pairs. Detailed routing is clean. Three attempts on the
+  release 4.0 base, whose overflow sat at the east end of the middle
+  row, moved the overflow or raised it.
+* The kit's extra DRC rules run outside sign-off and have not been run on
+  the present databases. ``signoff/pending`` records what they gave on
+  the release 4.0 databases.
 * The block leaves TopMetal2 and Activ under the kit's global densities,
   for the chip's fill (section 9).
 * With ``test_mode`` at 1 the MDCT, SNS and TNS units take lane results of
@@ -310,8 +314,7 @@ inverter, a buffer and three low tie cells, 1,027 cells and 15,337 um2 in
 all (specification, section 12.1), as in release 3.0. Their inputs are
 tied low and their outputs are open. A later change uses them by taking
 pins off the tie nets and wiring them in metal, with the flip-flop read at
-its Q_N, since its Q drives the next flop of its chain. None is used in
-release 4.0.
+its Q_N, since its Q drives the next flop of its chain. None is used.
 
 Release 3.0 delivered a third database, ``meco``, which gave status word 1
 its discard flag by a metal-only change on Metal1 to Metal3. Release 4.0
@@ -344,7 +347,9 @@ frame period in about 18,600 ``clk_core`` cycles at 115.2 MHz and waits
 for the rest. The figures of the following table come from a gate-level
 simulation of the routed base at that pace and OpenSTA at the typical
 corner (1.20 V, 25 C) with the base's parasitics (``make pace``, runs 105
-and 106 of ``runs/runs.rst``).
+and 106 of ``runs/runs.rst``). The release 4.0 figures were taken on that
+release's base and were not measured again on the present one, whose
+gates and register groups are the same.
 
 ==========================================  =================  =================
 Base at 115.2 MHz, typical corner           Release 3.0        Release 4.0
@@ -364,9 +369,9 @@ back to back. It gives the following figures at the slow corner's period
 and the typical corner's power.
 
 ==========================================  =================  =================
-Workload                                    Release 3.0        Release 4.0
+Workload                                    Release 3.0        Release 4.1
 ==========================================  =================  =================
-base at 8.680 ns                            58.88 mW           40.31 mW
-120 MHz database at 8.333 ns                61.27 mW           41.93 mW
+base at 8.680 ns                            58.88 mW           40.14 mW
+120 MHz database at 8.333 ns                61.27 mW           41.75 mW
 ==========================================  =================  =================
 

@@ -96,9 +96,13 @@ synchronizers, as described in the specification, section 9.
 ``clk_link`` domain. Each reset clears its own domain only. Both are active
 low and may be asserted and released at any time. Each passes a two-stage
 synchronizer in its own domain, so its assertion and its release both act on
-a clock edge. The memory enables are cleared at the second edge after the
-pin is sampled low, and the rest of the domain two edges later. The SRAM
-contents are kept.
+a clock edge. The edges of this section are those of the reset's own clock,
+counted from the edge that samples the pin as edge 0. The enable registers
+in front of the memories are cleared at edge 2, so every memory samples its
+enable at 0 from edge 3. The rest of the domain is reset just after edge 3,
+so its registers are sampled at their reset values from edge 4. After the
+pin is sampled high, the enable registers load again at edge 2 and the rest
+of the domain is first clocked at edge 4. The SRAM contents are kept.
 
 A reset must stay asserted for at least 250 ns. Within this time every step
 of the reset has to complete while the pin is still low. For either reset
@@ -110,12 +114,18 @@ minimum is 8 ``clk_link`` cycles, which is 250 ns or 29 ``clk_core`` cycles
 at 8.680 ns (30 at 8.333 ns).
 
 While a domain is in reset no port of it accepts or offers a transfer.
-``s_axis_tready`` is 0 from the fourth ``clk_core`` edge after
-``core_rst_n`` is sampled low until the fifth edge after it is sampled high.
-``m_axis_tvalid`` is 0 from the fourth ``clk_link`` edge after
-``link_rst_n`` is sampled low until the hand-off has been flushed and a new
-packet starts. Note that a link reset ends the packet on ``m_axis`` without
-TLAST.
+``s_axis_tready`` is sampled 0 at edge 4 and every later edge after
+``core_rst_n`` is sampled low, and at edges 0 to 4 after it is sampled high,
+so the first beat can be taken at edge 5. ``m_axis_tvalid`` is sampled 0 at
+edge 4 and every later ``clk_link`` edge after ``link_rst_n`` is sampled
+low, until the hand-off has been flushed and a new packet starts. Note that
+a link reset ends the packet on ``m_axis`` without TLAST.
+
+The flush after a link reset has ended at most 6 ``clk_link`` cycles and 5
+``clk_core`` cycles after the ``clk_link`` edge that samples ``link_rst_n``
+high, which is 231 ns at 8.680 ns and 229 ns at 8.333 ns. A frame that the
+encoder takes up, or a channel frame that finishes, after that is handled as
+usual.
 
 The outcome of each reset is given in the following table.
 
@@ -132,9 +142,14 @@ core_rst_n alone     The table commit, the budgets (back to 100 bytes), the coun
                      sent otherwise. No frame or status is written to a frame buffer until both
                      halves of the hand-off report empty.
 link_rst_n alone     The packet on ``m_axis`` ends at the reset without TLAST. Packets queued
-                     before the reset are dropped, and frames finished before the flush ends
-                     are dropped and counted. The input, the encoder and the commit are not
-                     affected. Sequence numbers restart at 0.
+                     before the reset are dropped. A PCM frame that the encoder takes up
+                     before the flush ends is dropped (section 4.2), and a channel frame that
+                     finishes before the flush ends is dropped while the other channel is
+                     coded as usual. Either way the PCM frame counts once in status word 1
+                     and not in word 3. PCM beats are taken as usual, and the encoder and the
+                     commit are not affected. The status packet of a configuration packet
+                     is written only after the flush, and the input waits with it. Sequence
+                     numbers restart at 0.
 both together        Both outcomes above. A packet on ``m_axis`` ends at the link reset without
                      TLAST, and no packet that was queued before the resets is sent after them.
 ===================  ===========================================================================
@@ -160,18 +175,27 @@ A PCM frame contains 480 beats, one for each sample time, with TLAST on the
 480th. Bits 15:0 of a beat hold the sample of channel 0 and bits 31:16 the
 sample of channel 1, both signed 16-bit.
 
-Samples are counted per channel from the table commit. Frame k after the
-commit holds samples 480 k to 480 k + 479, and each sample is written into
-the channel's PCM history at word (240 k + j / 2) mod 512 (half j mod 2) for
-the j-th beat. Before the commit, PCM frames are accepted and discarded.
+Samples are counted per channel from the table commit, over the frames that
+the encoder takes. The k-th frame taken after the commit (from k = 0) holds
+samples 480 k to 480 k + 479, and the sample of its j-th beat is written into
+the channel's PCM history at word (240 k + j / 2) mod 512 (half j mod 2).
+Before the commit, PCM frames are accepted and discarded, and not counted.
 
 A PCM frame whose TLAST comes before its 480th beat is dropped and counted as
-dropped. If the 480th beat has no TLAST, the beat is malformed, the frame is
-dropped and counted, and the input discards beats through the next TLAST. A
-dropped frame does not advance the sample count, so the next frame is written
-where the dropped one was. A frame is also dropped and counted when the
-encoder cannot take it (both frame-buffer slots of a channel still queued on
-``m_axis``, or the hand-off not yet flushed after a reset).
+dropped, and so is a frame cut by a beat with TUSER 1. If the 480th beat has
+no TLAST, the beat is malformed, the frame is dropped and counted, and the
+input discards beats through the next TLAST. A frame is also dropped and
+counted when the encoder cannot take it (both frame-buffer slots of a
+channel still queued on ``m_axis``, or the hand-off not yet flushed after a
+reset). The encoder checks this once for both channels, when it takes up
+the frame after its last beat, so the whole frame is dropped. A slot counts
+as free again from the third ``clk_core`` edge after the ``clk_link`` edge
+that takes the last beat of its packet, or the fourth when the first
+synchronizer stage misses the change, which is within 4 ``clk_core`` cycles
+(35 ns, about 1.1 ``clk_link`` cycles). A dropped frame does not advance the
+sample count, so the next frame is written where the dropped one was. The
+first beat of the next frame therefore waits until the encoder has taken or
+dropped the frame before it (section 4.7).
 
 The byte budget of each channel is captured at the first beat of a PCM
 frame and stays with that frame until it is coded.
@@ -205,7 +229,7 @@ Operation  Name                 Payload and action
                                 ``address`` to ``address + n - 1`` of the target memory:
                                 0 ``u_win_ram``, 1 ``u_ctx_ram``, 2 ``u_freq_ram``,
                                 3 ``u_bits_ram``. n is 1 to 512 and the last address is at
-                                most 511.
+                                most 511. A load leaves the commit as it is.
 1          byte budget          count = 1. The payload word, read as an unsigned 32-bit
                                 number, gives the budget of channel ``target`` (0 or 1) in
                                 bytes, 20 to 400. The budget applies from the next PCM frame that
@@ -220,10 +244,11 @@ Operation  Name                 Payload and action
 =========  ===================  ==============================================================
 
 The header of every configuration packet waits in the input buffer until the
-encoder is idle (no frame pending or in progress). After a core reset its
-status packet also waits until the hand-off has been flushed, and the input
-waits with it. While the input waits, ``s_axis_tready`` falls once the
-buffer is full. A configuration packet is therefore always carried
+encoder is idle (no frame pending or in progress). The packet is then
+carried out, but its status packet is written only while the hand-off is
+not being flushed. After a reset of either kind the status therefore waits
+until the flush has ended, and the input waits with it. While the input
+waits, ``s_axis_tready`` falls once the buffer is full. A configuration packet is therefore always carried
 out between frames, its status packet leaves after the frame packets of
 every earlier PCM frame, and the counts in the status are exact.
 
@@ -245,7 +270,8 @@ Code    Meaning
 0x04    byte budget outside 20 to 400 bytes, budget unchanged
 ======  ==============================================================================
 
-Only code 0x00 has an effect, with one exception. In a table load, every
+When several codes apply, the lowest is given. Only code 0x00 has an
+effect, with one exception. In a table load, every
 table word whose two halves both arrived with TUSER 1 is written, also when
 the packet is answered with code 0x03. A table word of which only the low
 half arrived is not written.
@@ -291,10 +317,15 @@ cases:
 
 - A PCM beat waits while the encoder reads the PCM history of either channel
   in that cycle.
+- The first beat of PCM frame n + 1 waits until the encoder has taken or
+  dropped frame n, because the place of frame n + 1 depends on it (section
+  4.2). With the encoder idle this is a few cycles after the last beat of
+  frame n. Otherwise it is when the encoder has finished the frame before.
 - A PCM beat of frame n + 1 beyond its first 64 samples waits until frame n
   has been coded in both channels or dropped, because the windowing of frame
   n still reads the history that these samples overwrite.
-- A configuration header waits as stated in section 4.3.
+- A configuration header waits, and the input waits behind a status packet
+  during a flush, as stated in section 4.3.
 - The table commit holds the input for about 512 cycles.
 - The status packet is written into the frame buffer in 4 or 7 cycles after
   the configuration packet, and waits for a free place in the hand-off queue.
@@ -355,7 +386,8 @@ Word   Bits     Content
 2      15:9     0
 2      8:0      byte budget of channel 0, after this packet
 3      31:16    0
-3      15:0     frames coded in both channels since the last commit, modulo 65,536
+3      15:0     frames coded in both channels since the last commit, after this
+                packet, modulo 65,536
 4      31:16    cycles of the rate loop with the coder
 4      15:0     cycles of the channel frame
 5      31:16    cycles of TNS
@@ -391,7 +423,7 @@ code. The flag follows these rules:
   discarded whole, whatever its beats, so even its malformed beats leave the
   flag unchanged. A core reset clears the flag.
 - A link reset leaves the flag as it is. A status packet that a link reset
-  drops takes the flag that it carried with it.
+  drops takes the flag and the dropped count that it carried with it.
 
 From release 4.0 on, the flag is part of the RTL, so the base and the 120
 MHz database both carry it. In release 3.0 only the ``meco`` database
@@ -431,8 +463,9 @@ Requests                           Outcome
 =================================  =================================================================
 PCM write against the encoder's    The encoder's read wins. The PCM beat waits in that cycle and is
 read of the PCM history            written in the next free cycle.
-PCM frame n + 1 against the        Samples 64 and later of frame n + 1 wait until frame n is coded
-windowing of frame n               or dropped (section 4.7).
+PCM frame n + 1 against the        The first beat of frame n + 1 waits until the encoder has taken or
+windowing of frame n               dropped frame n, and samples 64 and later wait until frame n is
+                                   coded or dropped (section 4.7).
 Table load against a running       The header waits until the encoder is idle, so a table never
 frame                              changes under a frame.
 Byte budget against a frame in     The header waits until the encoder is idle. Budgets are captured
@@ -447,9 +480,13 @@ Status write against a frame       Both use frame buffer 0. The frame write wins
 write                              word is written in the next cycle in which the packer leaves
                                    buffer 0 free. Status words use words 200 to 255, which no frame
                                    slot overlaps.
-New frames and status packets      All frame-buffer writes are held until both halves of the
-against the flush after a reset    hand-off report empty. Frames that finish meanwhile are dropped
-                                   and counted, and a configuration header waits.
+New frames and status packets      No descriptor is queued and no status word is written until both
+against the flush after a reset    halves of the hand-off report empty. A PCM frame that the encoder
+                                   takes up meanwhile is dropped and counted. A channel frame that
+                                   finishes meanwhile has been written into its slot, which no
+                                   packet reads after a link reset, and is dropped. A configuration
+                                   packet is carried out and its status waits, with the input
+                                   behind it.
 Frame packet against status        Free. Their order on ``m_axis`` is the order of section 5.5.
 packet on the hand-off queue
 =================================  =================================================================
@@ -485,5 +522,7 @@ flush handshake in progress     the handshake starts      the handshake starts  
 
 After the flush both halves report empty, and the next frame or status packet
 is queued and sent as usual. A frame whose coding was under way at a core
-reset is lost without a count, since the counters are cleared too. Frames
-that finish during a link-reset flush are dropped and counted.
+reset is lost without a count, since the counters are cleared too. After a
+link reset, a PCM frame that the encoder takes up or a channel frame that
+finishes before the flush ends is dropped, and its PCM frame counts once in
+status word 1 and not in word 3 (section 3.2).

@@ -335,12 +335,16 @@ same channel starts that stage again. They are listed in the stage sections.
 
 The RTL was frozen at commit b105c1c, and again for release 4.0 at
 commit 50eb50c. A later change needs a reason from a report, a review or a
-failing test, and is recorded in ``runs/``. The sizes at the first freeze
-are listed in the following table, so that the outline can join the
-specification's limits. At the second freeze the netlist holds 81,732
-cells (76,711 logic cells) and 1.257 mm2 of standard cells, and the
-placed cells take 1.614 mm2. The core and die of the first freeze are
-kept, so utilization at global placement is 57.43 %.
+failing test, and is recorded in ``runs/``. Since the second freeze,
+``stream_in`` and ``frame_ctrl`` give a dropped frame's place back and drop
+a channel frame that meets a link-reset flush (section 9.2), because two
+tests failed at the ports (``runs/r20_dropped_frames.rst``). The sizes at
+the first freeze are listed in the following table, so that the outline can
+join the specification's limits. The present netlist holds 81,763 cells
+(76,967 logic cells) and 1.259 mm2 of standard cells, and the placed cells
+take 1.616 mm2. The die of the first freeze is kept and the core takes two
+rows of its margin for the spare cells (section 8.1), so utilization at
+global placement is 57.46 %.
 
 ==========================================  ==================================
 Item                                        Value at the freeze
@@ -384,8 +388,8 @@ cells. A counted cell is every instance of a standard cell with at least
 one signal pin, so fill cells and the macros do not count, while tie cells
 and antenna diodes do. A cell counts once if any round adds, removes,
 resizes or moves it. The release 3.0 base held 103,814 counted cells,
-which allows 4,152 changes, and the release 4.0 base holds 109,195, which
-allows 4,367 (``checks/eco_budget.py``). Sign-off's change goal keeps the
+which allows 4,152 changes, and the present base holds 109,543, which
+allows 4,381 (``checks/eco_budget.py``). Sign-off's change goal keeps the
 bar of 4,152. The macros, the supply wiring,
 the pins and the die are compared with the base by
 ``checks/frozen_layout.py``, and the rest by sign-off's frozen check.
@@ -413,12 +417,11 @@ A round whose start has no end under either margin writes the routed
 database unchanged, since the repair's trials would otherwise lift and
 route again nets that they touched and took back.
 
-In release 2.0 the base had one end under the margin at 8.333 ns, and
-round 1 resized one cell on it (``runs/r16_eco_rounds.rst``). On the
-release 4.0 base the worst setup slack at 8.333 ns is 0.303 ns and the
-worst hold slack 0.133 ns on the round's parasitics, so round 1 changes
-nothing (``runs/r19_release4.rst``). Its netlist is proved equivalent to
-the RTL, and the ECO database is signed off in its own configuration
+On the present base the worst setup slack at 8.333 ns is 0.178 ns and the
+worst hold slack 0.130 ns on the round's parasitics. Round 1 resizes 16
+cells and adds one hold buffer, and ends at 0.276 ns setup
+(``runs/r20_dropped_frames.rst``). Its netlist is proved equivalent to the
+RTL, and the ECO database is signed off in its own configuration
 (``signoff/lc3e_eco.toml``).
 
 12 Spare cells and the metal-only change

@@ -434,13 +434,15 @@ twelve runs were repeated on each.
 7 Mutants without an effect at the ports
 ========================================
 
-Four mutants that the sign-off mutant check leaves alive change nothing at
-the ports under any input sequence that the interface allows, so no test of
-this testbench can catch them. The release 4.0 draw left the same four
-alive, at the lines of the gated RTL (run 102); the read capture of
-``u_spec_ram3`` is now clocked through its gate, whose enable is the same
-``read_pending``. They are listed in the following table with
-the reason for each.
+Six mutants that the sign-off mutant check leaves alive change nothing at
+the ports under the input sequences that the interface allows, so no test
+of this testbench can catch them. The release 4.0 draw left the first four
+alive (run 102). The present draw (run 123) leaves the same four and two in
+``stream_in`` and ``frame_ctrl``, whose edited text moved the draw, and the
+dropped-frame tests (section 9) catch neither. The read capture of
+``u_spec_ram3`` is clocked through its gate, whose enable is the same
+``read_pending``. They are listed in the following table with the reason
+for each.
 
 ==============================  ==============================================================================
 Mutant                          Why no port can show it
@@ -467,6 +469,15 @@ core-side clear                 of the banks takes their data only in the third 
                                 its value, and the result registers that follow are read only with
                                 ``res_valid``, which follows the commands exactly as before. Only the clock
                                 power of the lane array changes.
+``rtl/stream_in.sv:479``,       ``pcm_final`` is read only together with ``pcm_en``, which falls in the same
+``pcm_final`` set instead of    cycle, and every PCM write loads ``pcm_final`` again with its own value, so
+cleared when a PCM write ends   the flag is never seen between writes.
+``rtl/frame_ctrl.sv:233``,      ``ltpf_seen`` is needed only when the LTPF ends before the rate loop and
+``ltpf_seen`` never set in      the coder. The LTPF takes 3,563 cycles in every frame (specification,
+``CODE``                        section 4.6.7) and the rate loop with the coder about 2,970 cycles at most for
+                                a 400-byte frame (section 4.7.8). Full-scale noise at 400 bytes gave 1,508
+                                to 1,557 and 420 to 469 cycles in the model. This holds for the present
+                                schedule only, and a slower rate loop would make the mutant visible.
 ==============================  ==============================================================================
 
 A mutant of the discard flag made by hand in a copy of ``rtl/stream_in.sv``,

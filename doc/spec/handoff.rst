@@ -55,10 +55,22 @@ Bits     Field   Meaning
                  result code in 7:0
 =======  ======  ====================================================================
 
-A push is taken in a cycle in which ``push`` and ``ready`` are both 1. The
-pusher holds ``push`` and the descriptor until then. Frame control has
-priority, so ``si_ready`` is 0 in a cycle with ``fc_push``. Both ready
-signals are 0 while the queue is full or ``handoff_ready`` is 0.
+A push is taken in a cycle in which ``push`` and ``ready`` are both 1. Frame
+control has priority, so ``si_ready`` is 0 in a cycle with ``fc_push``. Both
+ready signals are 0 while the queue is full or ``handoff_ready`` is 0. While
+the queue is full, each pusher holds ``push`` and its descriptor. While
+``handoff_ready`` is 0, ``stream_in`` writes no status word and waits, but
+frame control does not wait: it drops the finished channel frame, goes on
+with the other channel, and reports the PCM frame to ``stream_in`` as
+dropped once (``frame_flushed``) when its second channel ends.
+
+Frame control decides whether to take a PCM frame once, in its ``CHECK``
+state after the frame's last beat: it needs a free slot in each channel and
+``handoff_ready`` at 1. It then pulses ``frame_taken``, or ``frame_dropped``
+for a frame that it cannot take. ``stream_in`` advances the sample count by
+480 at the frame's last beat and sets it back at ``frame_dropped``. It holds
+the first beat of the next PCM frame until one of the two pulses, so that
+no beat is written at a count that is then set back.
 
 9.3 Descriptor queue
 --------------------
@@ -140,9 +152,12 @@ end             link side clears ``link_answer``     core side clears ``core_ans
 ==============  ===================================  ====================================
 
 ``handoff_ready`` is 1 when no request and no answer is seen on
-``clk_core``. No descriptor is queued and no frame or status word is written
-into a frame buffer before it rises, so a packet still on the port after a
-core reset is never overwritten. The link side starts no packet while any
+``clk_core``. No descriptor is queued, no status word is written and no PCM
+frame is taken up by frame control before it rises. After a core reset the
+encoder therefore writes no frame slot until then, so a packet still on the
+port is never overwritten. A frame taken before a link reset is still coded
+and written into its slots during the flush, which is safe because the link
+reset cut the packet on the port and cleared its reads. The link side starts no packet while any
 request or answer is seen on ``clk_link``.
 
 The synchronized write pointer passes two more registers than the request

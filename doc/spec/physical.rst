@@ -43,6 +43,13 @@ The estimate of the cells at global placement came within 0.3 % of the
 placed area for the first netlist (2.072 mm2 placed). The frozen netlist
 placed 1.570 mm2 with timing-driven placement, 56.8 % with the macros.
 
+The spare cells of section 12.1 take one row of the margin at the south and
+the north edge, and the die stays. The delivered core therefore measures
+2,787.84 x 1,867.32 um (5,808 sites, 494 rows) and is placed at 20.16,
+18.90 um, with margins of 18.90 um south and north. The present netlist
+places 1.616 mm2 of standard cells, which with the macros is 57.46 % of
+this core.
+
 8.2 Macro placement
 -------------------
 
