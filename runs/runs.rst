@@ -137,6 +137,12 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 118     working tree   global route      n/a          n/a        n/a          532 (51)  n/a       1.66        R19
 119     d0b3733        DRC, extra rules  n/a          n/a        n/a          n/a       (52)      n/a         R19
 120     d0b3733        DRC, latch-up     n/a          n/a        n/a          n/a       0         n/a         R19
+121     373a935        final, GDS        +0.66        0          n/a          64        0         1.68        R20
+122     373a935        ECO round         +0.178 (53)  0          +0.130       n/a       n/a       n/a         R20
+123     373a935        sign-off, full    +0.519       0          +0.090       64        0 (3)     1.68        R20
+124     373a935        sign-off, ECO     +0.202 (5)   0          +0.090       n/a       0 (3)     1.68        R20
+125     373a935        views             n/a          n/a        n/a          n/a       n/a       n/a         R20
+126     b9eea61        mutant check      n/a          n/a        n/a          n/a       n/a       n/a         R20 (54)
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -151,7 +157,7 @@ Notes to the table:
 5. At 8.333 ns, the ECO's period.
 6. Stopped before the deck of the extra rules finished; 9,331 markers in
    the finished tables.
-7. The flow after the comment fix of R20, rebuilt from run 19's netlist.
+7. The flow after the comment fix of review item R20, rebuilt from run 19's netlist.
    DEF, database, netlist and SPEF are byte-identical to run 19's, and the
    GDS differs in its dates only.
 8. 9,334 markers in the rule tables and density, 4 in the extra rules
@@ -283,6 +289,15 @@ Notes to the table:
 51. 20c4cc8's flow with the placer's routability target at 0.9.
 52. On the 120 MHz GDS, as (48): the same markers in the rule tables,
     0 in the extra rules without latch-up.
+53. At 8.333 ns on the round's parasitics, before the round; it ended at
+    +0.276 ns after resizing 16 cells and adding one hold buffer.
+54. The mutant check alone, with the dropped-frame tests as an extra
+    bench of the sign-off configuration; the same six survivors.
+
+Runs 121 to 125 were made on the working build of 373a935, the RTL that
+mends the dropped frames, by ``make gds``, ``make eco``, ``make signoff``
+and ``make views views-check`` (81,763 cells), and run 126 in the working
+tree of b9eea61 with the same RTL.
 
 Runs 96 to 114 were made on the gated RTL of release 4.0, whose synthesis
 is the same from 50eb50c on (81,732 cells), on the working build of the

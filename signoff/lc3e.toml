@@ -62,3 +62,10 @@ max_slew_ns = 1.0
 # release of over 10,000 cells. make drc-extra runs them once on a layout.
 [decks]
 extra_rules = false
+
+# Dropped frames and link-reset flushes, at the ports of the same top
+[[extra_bench]]
+top = "lc3e_drops_tb"
+files = ["tests/drops/lc3e_drops_tb.sv"]
+plusargs = ["+test=encoder_drops", "+test=no_gap_after_drop", "+test=flush_during_coding",
+            "+test=flush_splits_frame"]
