@@ -319,8 +319,8 @@ cases:
   in that cycle.
 - The first beat of PCM frame n + 1 waits until the encoder has taken or
   dropped frame n, because the place of frame n + 1 depends on it (section
-  4.2). With the encoder idle this is a few cycles after the last beat of
-  frame n. Otherwise it is when the encoder has finished the frame before.
+  4.2). With the encoder idle this is about six cycles after the last beat of
+  frame n. Otherwise it is once the encoder has finished frame n - 1.
 - A PCM beat of frame n + 1 beyond its first 64 samples waits until frame n
   has been coded in both channels or dropped, because the windowing of frame
   n still reads the history that these samples overwrite.
