@@ -228,8 +228,8 @@ databases passed with 48 clock-to-output arcs and a largest fast-to-slow
 ratio of 0.414. With the slow model as the fast one, all 48 arcs were out
 of order and the check failed; a file without arcs ended with status 2.
 
-On the views of release 4.0 (run 109) both databases passed with 48 arcs
-and a largest ratio of 0.408.
+On the views of release 4.0 (run 109) and of release 4.1 (run 125) both
+databases passed with 48 arcs and a largest ratio of 0.408.
 
 7 Clock gates, GDS records and power at the pace
 ================================================
@@ -244,7 +244,8 @@ Check                      Requirement                                  Planted 
 ``checks/gate_table.py``   every clock gate of the synthesized netlist  every gate's output net renamed
                            reaches at least one flip-flop               (``make test-gate-table``)
 ``checks/gds_records.py``  the 120 MHz GDS holds the base's records     one byte of a copy changed
-                           apart from their dates                       (``make eco-gds-same``)
+                           apart from their dates, after a round that   (``make eco-gds-same``)
+                           changed nothing (release 4.0)
 ``checks/pace_power.py``   both activity windows reported and read,     a spoiled report line and a missing
                            95 % or more of the nets annotated           report (``make pace-bad``)
 =========================  ===========================================  ====================================
@@ -252,7 +253,8 @@ Check                      Requirement                                  Planted 
 ``flow/gate_timing.tcl`` (``make gate-timing``) reports the enable slack
 of every clock gate and the worst recovery slack of the resets on a routed
 database. It judges nothing, since sign-off's slack check covers both.
-On the release 4.0 base the worst enable slack is +1.829 ns at 8.680 ns
-and +1.482 ns at 8.333 ns, and the worst recovery +1.841 and +1.494 ns.
+On the present base the worst enable slack is +0.840 ns at 8.680 ns
+(``u_cg_ltpf``) and on the 120 MHz database +0.493 ns at 8.333 ns, and the
+worst recovery +1.328 and +0.981 ns (runs 127 and 128).
 The clock gate tests of ``tests/gating`` are described in the
 verification plan, section 8.

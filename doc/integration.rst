@@ -295,9 +295,11 @@ The delivered layout has the following open items:
   middle macro pairs. Detailed routing is clean. Three attempts on the
   release 4.0 base, whose overflow sat at the east end of the middle
   row, moved the overflow or raised it.
-* The kit's extra DRC rules run outside sign-off and have not been run on
-  the present databases. ``signoff/pending`` records what they gave on
-  the release 4.0 databases.
+* The kit's extra DRC rules run outside sign-off. On the present base
+  they give no marker of the block's own, and their rule tables keep
+  markers inside the kit's SRAMs and the global densities of section 9.
+  On the 120 MHz database only the rule tables were run
+  (``signoff/pending``).
 * The block leaves TopMetal2 and Activ under the kit's global densities,
   for the chip's fill (section 9).
 * With ``test_mode`` at 1 the MDCT, SNS and TNS units take lane results of

@@ -13,7 +13,8 @@ sample count, and a channel frame that finished during a link-reset flush
 waited for the flush to end, holding the encoder and the input behind it.
 Both are mended in ``stream_in`` and ``frame_ctrl`` (specification, section
 9.2), and the block is laid out again in the same outline, pins, macro
-places and power grid. Runs 121 to 124 are on the working build of 373a935.
+places and power grid. Runs 121 to 125 and 129 to 131 are on the working
+build of 373a935, and runs 127 and 128 on a clean checkout of f3c6f3f.
 
 1 Faults and mend
 =================
@@ -163,9 +164,47 @@ The clock-to-output delay of ``m_axis_tvalid`` at the smallest table
 entry is 1.61 ns slow, 0.98 ns typical and 0.63 ns fast, against 1.74,
 1.06 and 0.68 ns in release 4.0.
 
-7 Not run
+7 Clean checkout
+================
+
+``make signoff`` from a clean checkout of f3c6f3f, which adds the drop
+tests to the sign-off's coverage and mutant runs, rebuilt both databases
+byte for byte (the base and ECO DEFs equal those of runs 121 and 122) and
+signed them off again (runs 127 and 128)::
+
+    SIGNOFF PASS lc3e-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lc3e-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    12 passed, 0 failed
+
+Every figure equals that of runs 123 and 124, apart from coverage, which
+the drop tests raise to 98.4 % of lines and 95.7 % of branches; the
+design's own testbench alone gives 98.2 % and 95.6 %, which is what binds.
+The lock check is not applicable in a clean clone, and ``signoff lock``
+passes in the working tree.
+
+8 Extra rules
+=============
+
+The kit's deck with its extra rules ran outside sign-off on the base GDS
+(runs 129 and 130). The rule tables gave the markers of release 4.0, all
+inside the kit's SRAMs or of the chip's global density, and the extra
+rules and the latch-up rules gave none::
+
+    AFil.g                          1
+    TM2.c                           1
+    metal1_pin_Offgrid           9216
+    drc-extra: extra exit 0 after 9081 s
+    drc_markers: 0 markers in 9 reports
+    Rule LU.a: 0 error(s)
+    drc-latchup: exit 0 after 4716 s, 4716.36 s 9644936 kB
+
+On the 120 MHz GDS only the rule tables ran, with the same markers (run
+131). Its extra and latch-up rules were not run, because they would not
+have finished in the time left before the hand-off.
+
+9 Not run
 =========
 
-The kit's extra DRC rules and latch-up rules were not run on either of the
-present databases, and the power at the 48 kHz pace was not measured on
-the present base. No attempt on the overflow was made here.
+The kit's extra DRC rules and latch-up rules were not run on the 120 MHz
+GDS, and the power at the 48 kHz pace was not measured on the present
+base. No attempt on the overflow was made here.

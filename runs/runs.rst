@@ -143,6 +143,11 @@ Run     RTL            Stage reached     WNS, ns      TNS, ns    Hold, ns     Ov
 124     373a935        sign-off, ECO     +0.202 (5)   0          +0.090       n/a       0 (3)     1.68        R20
 125     373a935        views             n/a          n/a        n/a          n/a       n/a       n/a         R20
 126     b9eea61        mutant check      n/a          n/a        n/a          n/a       n/a       n/a         R20 (54)
+127     f3c6f3f        sign-off, full    +0.519       0          +0.090       64        0 (3)     1.68        R20
+128     f3c6f3f        sign-off, ECO     +0.202 (5)   0          +0.090       n/a       0 (3)     1.68        R20
+129     f3c6f3f        DRC, extra rules  n/a          n/a        n/a          n/a       (55)      n/a         R20
+130     f3c6f3f        DRC, latch-up     n/a          n/a        n/a          n/a       0 (56)    n/a         R20
+131     f3c6f3f        DRC, tables       n/a          n/a        n/a          n/a       (57)      n/a         R20
 ======  =============  ================  ===========  =========  ===========  ========  ========  ==========  ======
 
 Notes to the table:
@@ -293,11 +298,21 @@ Notes to the table:
     +0.276 ns after resizing 16 cells and adding one hold buffer.
 54. The mutant check alone, with the dropped-frame tests as an extra
     bench of the sign-off configuration; the same six survivors.
+55. On the base GDS of run 121: the rule tables give the markers of
+    (48) in 3,822 s; the extra rules without latch-up, tiled, 0 markers
+    in 9,081 s.
+56. On the base GDS of run 121, at 8 threads beside other runs: 4,716 s,
+    9.6 GB.
+57. The rule tables on the 120 MHz GDS of run 122: the markers of (48),
+    in 4,076 s.
 
 Runs 121 to 125 were made on the working build of 373a935, the RTL that
 mends the dropped frames, by ``make gds``, ``make eco``, ``make signoff``
 and ``make views views-check`` (81,763 cells), and run 126 in the working
-tree of b9eea61 with the same RTL.
+tree of b9eea61 with the same RTL. Runs 127 and 128 are ``make signoff``
+from a clean checkout of f3c6f3f, whose base and ECO DEFs are
+byte-identical to those of runs 121 and 122. Runs 129 to 131 were made
+on the working build's GDS.
 
 Runs 96 to 114 were made on the gated RTL of release 4.0, whose synthesis
 is the same from 50eb50c on (81,732 cells), on the working build of the
